@@ -1,0 +1,152 @@
+=========================
+Outflow-DEC Design Review
+=========================
+
+The architecture was checked against the requirements by working concrete
+cases through it, in normal operation, at its limits and across resets and
+mode changes, and by recomputing its budgets. Each fault found is listed
+with the case that shows it, its severity, the fix taken into Outflow-DEC
+Specification and the run that covers it. Rows DR-1 to DR-11 come from the
+first reading, and DR-12 to DR-16 from a second reading with the first
+fixes in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With the divider stopped during a sample reset, the synchronous
+       resets of clk_d2 and clk_d4 saw no edge. ``dfe_valid`` kept its old 1,
+       so the DFE took a stale sample at the first dfe_clk edge after release,
+       and the tap registers could load unreset staging registers.
+     - high
+     - The divider runs through reset. A sequencer asserts the three
+       sample-domain resets together and releases them on one clk_fs phase,
+       and the tap load waits for the clk_d4 domain.
+     - resets run (``rst_fs_n`` alone in mid-traffic), four-state reset
+       simulation
+   * - DR-2
+     - A modulator that counted clk_fs cycles from the asynchronous release
+       of ``rst_fs_n`` could be one cycle off the block, capture the loop
+       codes 0.904 ns after a clk_d4 edge and read a torn code.
+     - high
+     - Output ``mod_d4_phase`` marks the clk_fs cycle that ends on each
+       clk_d4 rising edge, with the dither's 0.36 ns budget.
+     - strobe check in every bench run, dump_phase run
+   * - DR-3
+     - After a short ``rst_reg_n`` the register side could complete a new
+       request on the old acknowledge, or a new request could be taken as
+       the old one, and a write was lost.
+     - medium
+     - The clk_d4 side returns a busy level. A request it has taken completes
+       whole, and the register side takes no request until busy and
+       acknowledge are both low.
+     - resets run (``rst_reg_n`` during a read and a write, access in the
+       first clk_reg cycle after)
+   * - DR-4
+     - Retune ran only on a change of ``tune_state``, so after power-up new
+       coefficients for the state in force never reached the post-filter.
+     - high
+     - Retune enable bit, reset to 0, and a reload bit per stream. Loop codes
+       and taps hold stated reset values until the first load.
+     - retune run
+   * - DR-5
+     - After a state change, the next interval still ran partly on the old
+       codes, and a read-modify-write that straddled the change read one
+       state's word and wrote another's.
+     - medium
+     - Each snapshot carries a state tag and a settled bit used by all its
+       updates, and only settled intervals are added.
+     - dump_phase run (state changes at every phase of a dump interval)
+   * - DR-6
+     - Tracking steps were lost at each retune because the codes were
+       reloaded from the RAM, a tracking total could span two states, and
+       the direction of a step was undefined.
+     - medium
+     - Each step is written back to the state's word, totals clear at every
+       load, and each tracked code has a polarity bit.
+     - tracking run
+   * - DR-7
+     - The 16-bit dump count wrapped after 65,536 dumps (1.9 ms of one
+       state) while the sum kept adding, so the mean was wrong.
+     - medium
+     - Sum and count saturate together at a count of 65,535, with a sticky
+       status bit.
+     - saturation run
+   * - DR-8
+     - The divider and bypass mux take more than the 70 ps between the
+       insertion limits, so with default clock wiring the divided clocks
+       exceeded 420 ps at the west loop-code registers.
+     - medium
+     - SLVT divider, mux and trunk on double-width M6 and M7, loop-code
+       registers and coefficient RAMs near the root, working targets of
+       390 ps and the -60 ps rule.
+     - clock table script
+   * - DR-9
+     - Hanging the 18 macro clock pins (850 fF) on the tree after clock tree
+       synthesis slowed their leaves by about 63 ps and raised their slew
+       past 60 ps.
+     - medium
+     - Each macro clock pin has its own buffer, placed before clock tree
+       synthesis, whose input is a register-tree sink.
+     - clock table script
+   * - DR-10
+     - With bank b holding lags 4b to 4b + 3, lowering LAGS left whole banks
+       empty.
+     - medium
+     - Lag k is in bank k mod 8 at slot k div 8. The cell count is compared
+       after a stated allowance for buffers.
+     - dsp run at the chosen LAGS, trial synthesis record in runs/
+   * - DR-11
+     - The first outline of 190 x 119 um reached 54.2% utilization with
+       scan and taps, above 53%.
+     - medium
+     - The outline is sized from the area after scan with taps, first
+       193 x 121 um, and fixed at RTL freeze.
+     - floorplan check in CI
+   * - DR-12
+     - Clearing the divider count during a sample reset could give clk_d4
+       and dfe_clk a period of three clk_fs cycles.
+     - high
+     - The clear is a 4-cycle low hold of both divided clocks with the count
+       forced to 3.
+     - resets run (clock period check)
+   * - DR-13
+     - A tracking write-back could overwrite loop codes that firmware had
+       written and not yet reloaded.
+     - medium
+     - A firmware write of the codes in force makes the stream stale, and
+       steps are dropped until the next load.
+     - tracking run
+   * - DR-14
+     - The rotated coefficient RAMs are not manufacturable on a FinFET
+       process and turn their M4 supply pins parallel to the M5 macro grid.
+     - high
+     - Upright placement, and an orientation rule (R0, R180, MX, MY) in the
+       floorplan check.
+     - floorplan check in CI
+   * - DR-15
+     - After a short ``rst_reg_n`` the register side could see a false idle
+       before the clk_d4 side had seen a request in flight, and lose a write.
+     - medium
+     - The register side waits 4 more clk_reg cycles before the idle test,
+       and the request fields and synchronizers are not reset.
+     - resets run
+   * - DR-16
+     - Setting the retune enable loaded nothing when ``tune_state`` equalled
+       the reset state in force.
+     - high
+     - The state in force is invalid after reset, so the first enable loads
+       the present state.
+     - retune run
+
+The same readings found these parts sound: the rates and decimation
+factors, the 12-bit pre-accumulator and its one-cycle add, the 48-bit sum,
+the snapshot multicycle, the dump slot schedule, the retune latency, the
+address map, the macro rows against the outline, the pin counts, the clk_fs
+and dfe_clk port budgets, and static IR drop with M7 feed points 20 um apart.
