@@ -203,7 +203,7 @@ DFE interface
 
 ``dfe_i``, ``dfe_q`` and ``dfe_valid`` are registered on clk_d4 and leave
 with ``dfe_clk``. Output z[r] is loaded at clk_d4 edge R + 4r + 3 + LAT_DFE,
-where LAT_DFE is 25 clk_fs cycles. ``dfe_valid`` rises with output
+where LAT_DFE is 21 clk_fs cycles. ``dfe_valid`` rises with output
 r = 12 and then stays high, one sample on every clk_d4 edge, until the next
 sample reset. While ``dfe_valid`` is low, ``dfe_i`` and ``dfe_q`` are 0.
 

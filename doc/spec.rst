@@ -182,7 +182,7 @@ The table gives the edge at which each stage holds the data of cycle t.
      - 18 bits signed
 
 LAT_DFE is counted in clk_fs cycles, and R + 4r + 3 + LAT_DFE is a clk_d4
-edge. Its value is 25.
+edge. Its value is 21.
 
 
 Dither generator
