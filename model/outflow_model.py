@@ -1,4 +1,4 @@
-LAGS = 32
+LAGS = 24
 SAMPLES_PER_CYCLE = 4
 DUMP_CYCLES = 32
 
@@ -231,11 +231,16 @@ class Tracker:
 
     def dump(self, snaps, settled, enabled):
         # returns (eld direction, resonator direction), each -1, 0 or +1
-        if not (settled and enabled):
+        if not enabled:
+            self.clear()
+            return 0, 0
+        if not settled:
             return 0, 0
         codes = (self.eld, self.resonator)
         for code in codes:
-            code.total = clamp(code.total + snaps[code.lag], TRACK_MIN, TRACK_MAX)
+            # a lag beyond the array reads as 0
+            value = snaps[code.lag] if code.lag < len(snaps) else 0
+            code.total = clamp(code.total + value, TRACK_MIN, TRACK_MAX)
         self.count += 1
         length = self.interval if self.interval else 256
         if self.count < length:

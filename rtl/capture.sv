@@ -1,6 +1,6 @@
 module capture #(
   parameter int STREAM = 0,
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic                                     clk_fs,
   input  logic                                     rst_fs,

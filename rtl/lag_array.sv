@@ -1,5 +1,5 @@
 module lag_array #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic                                     clk_fs,
   input  logic                                     rst_fs,

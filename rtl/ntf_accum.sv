@@ -1,5 +1,5 @@
 module ntf_accum #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic                   clk_d4,
   input  logic                   rst_d4,

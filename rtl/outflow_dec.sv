@@ -1,5 +1,5 @@
 module outflow_dec #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic        clk_fs,
   input  logic        clk_reg,

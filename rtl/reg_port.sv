@@ -1,5 +1,5 @@
 module reg_port #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic        clk_reg_int,
   input  logic        rst_reg,
