@@ -7,8 +7,9 @@ create_clock -name clk_fs -period 10000 [get_ports clk_fs]
 set_clock_uncertainty -setup 27 [get_clocks clk_fs]
 set_clock_uncertainty -hold 8 [get_clocks clk_fs]
 
-# dfe_clk still leaves through its port
-create_generated_clock -name dfe_clk -source [get_pins {u_clock_reset.u_mux_d4.u_cell/Y}] -divide_by 1 [get_ports dfe_clk]
+# dfe_clk still leaves through its port; its master is named at the port, since a mux pin that
+# carries clk_fs in this mode stalled the timer
+create_generated_clock -name dfe_clk -source [get_ports clk_fs] -divide_by 1 [get_ports dfe_clk]
 set_clock_uncertainty -setup 27 [get_clocks dfe_clk]
 set_clock_uncertainty -hold 8 [get_clocks dfe_clk]
 

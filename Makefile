@@ -1,0 +1,22 @@
+SIGNOFF_CONFIG := signoff/outflow_dec.toml
+SIGNOFF_OUT := build/signoff
+
+include flow/flow.mk
+
+.PHONY: check function early cases clean
+
+# continuous integration: function checks, the flow through placement, the floorplan check and the early sign-off
+check: function check_floorplan check_floorplan_bad early
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+early: $(STITCH_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DB) --out $(SIGNOFF_OUT)/early
+
+# bench vectors from the reference model
+cases:
+	python3 model/make_cases.py
+
+clean:
+	rm -rf build/outflow_dec build/signoff
