@@ -78,9 +78,10 @@ set_output_delay {*}$outside -max 3600 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # scan ports, 40% of the period of their chain's clock: chains 0-9 clk_fs, 10 clk_d2, 11-14 clk_d4, 15 clk_reg
-foreach {clock first last} {clk_fs 0 9 clk_d2 10 10 clk_d4 11 14 clk_reg 15 15} {
+foreach {clock period first last} [list clk_fs $fs_period 0 9 clk_d2 [expr {2 * $fs_period}] 10 10 \
+        clk_d4 [expr {4 * $fs_period}] 11 14 clk_reg 8138.02 15 15] {
     set outside [at_mean_arrival $clock]
-    set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+    set budget [expr {0.4 * $period}]
     for {set bit $first} {$bit <= $last} {incr bit} {
         set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$bit\]"]
         set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$bit\]"]
