@@ -142,7 +142,8 @@ beside capture, and its snapshots flow to the banks of ntf_accum.
      - 100
 
 The estimates add up to about 52,500 cells before scan and clock tree. The
-count from the first synthesis is TBD(cells_total).
+first synthesis, at LAGS 32, gave 53,606 standard cells, and at LAGS 24 it
+gives 49,546 (run P1 in runs/).
 
 Cycle t is the clk_fs edge R + t (t >= 1), where R is the edge at which the
 sample domains leave reset (see `Resets`_). The samples captured at edge
@@ -208,8 +209,9 @@ n - k. The product of cycle t is
    p_k(t) = x_t[0] s(d[4t-k]) + x_t[1] s(d[4t+1-k]) + x_t[2] s(d[4t+2-k]) + x_t[3] s(d[4t+3-k])
 
 with s(1) = +1 and s(0) = -1, a 7-bit signed value from -32 to +32.
-Capture keeps 11 dither bits per group of 8 lags, d[4t+3-8g-i] for
-i = 0 to 10, in replica registers beside the lag units of group g.
+Capture keeps the dither bits d[4t+3-8g-i] that the lags of group g need
+(i = 0 to 10 for a full group of 8) in replica registers beside the lag
+units of that group.
 
 The pre-accumulator adds the product to itself in one clk_fs cycle. On a
 dump edge E = R + 32m (m >= 1) it loads its total into the snapshot register
@@ -475,7 +477,7 @@ them is timed. These transfers cross between them:
      - one clk_d2 period
    * - clk_fs
      - clk_d4
-     - snapshot bus (2 x LAGS x 12 bits, 768 at LAGS = 32)
+     - snapshot bus (2 x LAGS x 12 bits, 576 at LAGS = 24)
      - multicycle, 4 setup and 3 hold
    * - clk_d4
      - clk_fs
@@ -563,6 +565,12 @@ of 1.6:1. The first outline comes from estimated areas.
 The core area is 12,298 / 0.53 = 23,203 um2, and at 1.6:1 this gives
 192.7 x 120.4 um, rounded to 193 x 121 um (52.7%). The outline is fixed at
 RTL freeze by the same rule from the synthesized areas.
+
+The floorplan script applies that rule to every netlist it reads. For the
+netlist at LAGS 24 (run P1) the standard cells take 6,978 um2 after the scan
+swap, the taps 172 um2 and the macros 4,448 um2, so the core is
+187.218 x 116.910 um and the die, with a 1.08 um margin, is
+189.378 x 119.070 um.
 
 The clk_fs front end (capture, lag arrays and post-filters) lies along the
 west edge, across the block from the clock pin, with stream I in the north
@@ -693,12 +701,20 @@ shift. A scan shift simulation flushes every chain on the final netlist.
 Size
 ====
 
-LAGS is 32 as planned. After the first synthesis the cell count, with an
-allowance for scan, clock and repair buffers, is compared with about 50,000
-placed instances (standard cells without taps and fill). LAGS may then move
-within 24 to 32, since each bank holds at most 4 lags. The value chosen
-after trial synthesis is TBD(lags), and the trial synthesis record in runs/
-keeps the count.
+LAGS was planned at 32. The first synthesis at 32 gave 53,606 standard
+cells, already above the 50,000 placed instances that the block is sized
+for, before any placement, clock or repair buffer. Each lag of both streams
+costs about 240 placed cells (run P0 against run P1 in runs/), so LAGS is set
+to 24, the lowest accepted value, which comes nearest. At 24 the placed and
+repaired block has 48,111 standard cells without taps (run P1). The
+allowance for the clock tree and for hold buffers after it is taken as 3%
+of the placed count, about 1,500 cells, which brings the estimate to about
+49,600. With 24 lags each bank holds 3 lags, in slots 0 to 2.
+
+The planned cell counts per unit stand as estimates in the table of
+`Units and pipeline`_. The measured ones at LAGS 24 are lag_array about 5,200,
+ntf_accum 5,200 and post_filter 6,700 per stream, so the banks and the
+post-filter are larger than planned and the lag arrays smaller.
 
 
 Sizes and margins
