@@ -32,3 +32,9 @@ reason = "scan flops, chains and clock-gate test enables are added after synthes
 [power]
 mode = "func"
 workload = "test=workload"
+
+[[extra_bench]]
+top = "outflow_dec_bypass_tb"
+files = ["tb/outflow_dec_bypass_tb.sv"]
+plusargs = ["+test=bypass"]
+timescale = "1ns/1ps"
