@@ -701,15 +701,17 @@ shift. A scan shift simulation flushes every chain on the final netlist.
 Size
 ====
 
-LAGS was planned at 32. The first synthesis at 32 gave 53,606 standard
-cells, already above the 50,000 placed instances that the block is sized
-for, before any placement, clock or repair buffer. Each lag of both streams
-costs about 240 placed cells (run P0 against run P1 in runs/), so LAGS is set
-to 24, the lowest accepted value, which comes nearest. At 24 the placed and
-repaired block has 48,111 standard cells without taps (run P1). The
-allowance for the clock tree and for hold buffers after it is taken as 3%
-of the placed count, about 1,500 cells, which brings the estimate to about
-49,600. With 24 lags each bank holds 3 lags, in slots 0 to 2.
+LAGS was planned at 32. The first synthesis at 32 gave 53,426 standard
+cells, and placement repair left 51,834 (run P0 in runs/). At 24 the same
+flow gives 49,546 and 48,111 (run P1), so each lag of both streams costs
+about 465 placed cells. The clock tree and the hold repair after it come on
+top. The allowance for them is about 1,900 cells, or 4% of the placed
+count: one clock buffer for about 20 flops (about 300 for 5,837 flops and
+18 macro pins) and one hold buffer for about 3.6 flops, the rate seen on
+ASAP7 blocks with fakeram macros. The placed count with that allowance is
+about 50,000 at LAGS 24 and about 54,000 at 32, so LAGS is set to 24, the
+lowest accepted value. With 24 lags each bank holds 3 lags, in slots 0
+to 2.
 
 The planned cell counts per unit stand as estimates in the table of
 `Units and pipeline`_. The measured ones at LAGS 24 are lag_array about 5,200,
