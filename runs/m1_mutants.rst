@@ -31,9 +31,10 @@ survived:
        ``tb/outflow_dec_bypass_tb.sv``, now runs the block in test mode with
        ``clk_reg`` held high and checks that ``dfe_clk`` follows clk_fs and
        that register accesses complete from clk_fs alone. With the mutant
-       planted by hand it reports no acknowledge and fails. signoff still
-       listed 13 as a survivor in a run with this bench before clk_reg was
-       held high (with clk_reg low the faulty mux passes clk_fs anyway).
+       planted by hand it reports no acknowledge and fails. With clk_reg held
+       low the faulty mux passes clk_fs anyway, which is why the bench holds
+       it high. The mutants check at commit b1a4570, with this bench, caught
+       13 and left only the three survivors above (300 s on three cores).
 
 Not checked by any run: scan shift through the chains (the scan shift
 simulation covers it on netlists), and behaviour with ``test_mode`` high
