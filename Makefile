@@ -2,11 +2,13 @@ SIGNOFF_CONFIG := signoff/outflow_dec.toml
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include tests/checks.mk
 
 .PHONY: check function early cases clean
 
-# continuous integration: function checks, the flow through placement, the floorplan check and the early sign-off
-check: function check_floorplan check_floorplan_bad early
+# continuous integration: function checks, the flow through placement, the floorplan check, the early
+# sign-off and the project's own checks with their bad inputs
+check: function check_floorplan check_floorplan_bad early own_checks
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function

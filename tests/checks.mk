@@ -1,0 +1,81 @@
+BUILD_DIR ?= build/outflow_dec
+OPENROAD ?= openroad -no_init -no_splash -threads 4 -exit
+CHECKS_DB ?= $(BUILD_DIR)/3_3_place.odb
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+SCAN_CHAINS ?= $(dir $(CHECKS_DB))scan_chains.tsv
+SCAN_ORDER ?= $(dir $(CHECKS_DB))scan_order.txt
+
+.PHONY: own_checks scan_shift scan_shift_bad reset_x reset_x_bad vt_share vt_share_bad
+
+own_checks: scan_shift scan_shift_bad reset_x reset_x_bad vt_share vt_share_bad
+
+# scan shift through every chain of the database's netlist
+scan_shift: $(CHECKS_DB)
+	@mkdir -p $(CHECKS_DIR)/scan_shift
+	@CHECK_DB=$(CHECKS_DB) NETLIST=$(CHECKS_DIR)/scan_shift/netlist.v \
+	  $(OPENROAD) tests/scan_shift/netlist.tcl > $(CHECKS_DIR)/scan_shift/netlist.log 2>&1 || \
+	  { echo "scan_shift FAIL: no netlist from $(CHECKS_DB)"; exit 1; }
+	@tests/scan_shift/run.sh $(CHECKS_DIR)/scan_shift/netlist.v $(SCAN_CHAINS) $(SCAN_ORDER) $(CHECKS_DIR)/scan_shift
+
+# the same check must reject two stages of chain 3 swapped and chain 12 cut
+scan_shift_bad: $(CHECKS_DB)
+	@mkdir -p $(CHECKS_DIR)/scan_shift_bad
+	@CHECK_DB=$(CHECKS_DB) SCAN_ORDER=$(SCAN_ORDER) NETLIST=$(CHECKS_DIR)/scan_shift_bad/netlist.v \
+	  $(OPENROAD) tests/cases/bad_scan_order.tcl > $(CHECKS_DIR)/scan_shift_bad/netlist.log 2>&1 || \
+	  { echo "scan_shift_bad FAIL: no netlist from tests/cases/bad_scan_order.tcl"; exit 1; }
+	@log=$(CHECKS_DIR)/scan_shift_bad/run.log; \
+	if tests/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_bad/netlist.v $(SCAN_CHAINS) $(SCAN_ORDER) \
+	    $(CHECKS_DIR)/scan_shift_bad > $$log 2>&1; then \
+	  echo "scan_shift_bad FAIL: scan_shift passed a netlist with chain 3 reordered and chain 12 cut"; exit 1; \
+	elif grep -q "^chain 3: [0-9]* flops, 0 scan_out mismatches, [1-9]" $$log && \
+	     grep -q "^chain 12: [0-9]* flops, [1-9][0-9]* scan_out" $$log && \
+	     [ "$$(grep -c '^chain [0-9]*: [0-9]* flops' $$log)" -eq 2 ]; then \
+	  echo "scan_shift_bad PASS: scan_shift found the swapped stages of chain 3 and the cut in chain 12"; \
+	else \
+	  tail -n 5 $$log; echo "scan_shift_bad FAIL: scan_shift failed other than on chains 3 and 12 (see $$log)"; exit 1; \
+	fi
+
+# no output unknown after reset, in a four-state simulation of the RTL
+reset_x:
+	@tests/reset_x/run.sh rtl $(CHECKS_DIR)/reset_x
+
+# the same check must reject loop-code registers without a reset
+reset_x_bad:
+	@rm -rf $(CHECKS_DIR)/reset_x_bad
+	@mkdir -p $(CHECKS_DIR)/reset_x_bad
+	@cp -r rtl $(CHECKS_DIR)/reset_x_bad/
+	@patch -s -p1 -d $(CHECKS_DIR)/reset_x_bad < tests/cases/reset_x_loop_code.patch || \
+	  { echo "reset_x_bad FAIL: tests/cases/reset_x_loop_code.patch does not apply"; exit 1; }
+	@log=$(CHECKS_DIR)/reset_x_bad/run.log; \
+	if tests/reset_x/run.sh $(CHECKS_DIR)/reset_x_bad/rtl $(CHECKS_DIR)/reset_x_bad > $$log 2>&1; then \
+	  echo "reset_x_bad FAIL: reset_x passed loop-code registers without a reset"; exit 1; \
+	elif grep -q "^mod_i_loop is unknown" $$log && grep -q "^reset_x FAIL" $$log; then \
+	  echo "reset_x_bad PASS: reset_x found mod_i_loop unknown after reset"; \
+	else \
+	  tail -n 5 $$log; echo "reset_x_bad FAIL: reset_x failed other than on mod_i_loop (see $$log)"; exit 1; \
+	fi
+
+# SLVT share and utilization of the database
+vt_share: $(CHECKS_DB)
+	@mkdir -p $(CHECKS_DIR)/vt_share
+	@log=$(CHECKS_DIR)/vt_share/vt_share.log; \
+	CHECK_DB=$(CHECKS_DB) $(OPENROAD) tests/vt_share/vt_share.tcl > $$log 2>&1; \
+	grep -E "^(database|utilization|vt_share)" $$log; \
+	grep -q "^vt_share PASS" $$log || grep -q "^vt_share FAIL" $$log || \
+	  { echo "vt_share FAIL: openroad stopped (see $$log)"; exit 1; }; \
+	grep -q "^vt_share PASS" $$log
+
+# the same check must reject a third of the LVT cells swapped to SLVT
+vt_share_bad: $(CHECKS_DB)
+	@mkdir -p $(CHECKS_DIR)/vt_share_bad
+	@CHECK_DB=$(CHECKS_DB) BAD_DB=$(CHECKS_DIR)/vt_share_bad/bad_slvt_swap.odb \
+	  $(OPENROAD) tests/cases/bad_slvt_swap.tcl > $(CHECKS_DIR)/vt_share_bad/swap.log 2>&1 || \
+	  { echo "vt_share_bad FAIL: no database from tests/cases/bad_slvt_swap.tcl"; exit 1; }
+	@log=$(CHECKS_DIR)/vt_share_bad/vt_share.log; \
+	if CHECK_DB=$(CHECKS_DIR)/vt_share_bad/bad_slvt_swap.odb $(OPENROAD) tests/vt_share/vt_share.tcl > $$log 2>&1; then \
+	  echo "vt_share_bad FAIL: vt_share passed a database with a third of its cells in SLVT"; exit 1; \
+	elif grep -q "^vt_share FAIL: .*SLVT share" $$log; then \
+	  echo "vt_share_bad PASS: vt_share found the SLVT share over its bound"; \
+	else \
+	  tail -n 5 $$log; echo "vt_share_bad FAIL: vt_share failed other than on the SLVT share (see $$log)"; exit 1; \
+	fi

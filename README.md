@@ -43,10 +43,15 @@ the model's vectors), mutants, the constraints for both modes, and the flow
 through placement with scan stitching, which passes the floorplan check and
 signoff's early run.
 
+The project's own checks also run in CI, each beside a bad input that it
+must reject: a scan shift simulation through all 16 chains of the placed
+netlist, a four-state reset simulation of the RTL in Icarus in which no
+output may be unknown after reset, and the SLVT share and utilization of the
+placed database.
+
 Open: clock tree synthesis, routing, GDS, extraction and the full sign-off
-run in both modes at both corners, coverage, the scan shift simulation, the
-four-state reset simulation and the clock table. `signoff/pending` lists
-what a full run is known to miss.
+run in both modes at both corners, coverage, and the clock table on a built
+tree. `signoff/pending` lists what a full run is known to miss.
 
 ## Use
 
@@ -59,6 +64,7 @@ placement. It takes about 25 minutes on 15 cores.
 | Command | What it does |
 |---|---|
 | `make check` | the CI checks above |
+| `make own_checks` | scan shift, four-state reset and threshold-share checks, each with its bad input |
 | `make place report_modes` | synthesis through placement repair, then setup and hold per clock in both modes |
 | `make cases` | the bench vectors from the reference model (`model/make_cases.py`) |
 | `make clean` | removes `build/outflow_dec` and `build/signoff` |
@@ -68,7 +74,7 @@ inputs changes (`flow/stamp.sh`).
 
 Required tools: the `signoff` command, which is the project's sign-off and is
 installed with the machine; Yosys with its built-in `read_slang`; OpenROAD;
-Verilator 5; Python 3; GNU make. The ASAP7 platform is read from
+Verilator 5; Icarus Verilog; Python 3; GNU make and patch. The ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`.
 
 ## Layout of the repository
