@@ -2,6 +2,7 @@ SIGNOFF_CONFIG := signoff/outflow_dec.toml
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include flow/backend.mk
 include tests/checks.mk
 
 .PHONY: check function early cases clean

@@ -1,0 +1,56 @@
+# clock tree, routing, finishing and the clock table, after placement (flow.mk)
+CTS_DB := $(BUILD_DIR)/4_1_cts.odb
+GRT_DB := $(BUILD_DIR)/5_1_grt.odb
+ROUTE_DB := $(BUILD_DIR)/5_2_route.odb
+FINAL_DB := $(BUILD_DIR)/6_final.odb
+FINAL_GDS := $(BUILD_DIR)/6_final.gds
+FINAL_DEF := $(BUILD_DIR)/6_final.def
+FINAL_NETLIST := $(BUILD_DIR)/6_final.v
+CLOCK_TABLE := $(BUILD_DIR)/reports/clock_table.txt
+BACKEND_SETUP := $(FLOW_SETUP) flow/common.tcl flow/backend_setup.tcl flow/corners.tcl
+
+# six threads; BACKEND_CPUS (for example 8-13) pins them
+BACKEND_CPUS ?=
+BACKEND_OPENROAD ?= $(if $(BACKEND_CPUS),taskset -c $(BACKEND_CPUS) )openroad -no_init -no_splash -exit
+
+.PHONY: cts route finish signoff_views clock_table clock_table_bad
+
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+finish: $(FINAL_DB) $(FINAL_GDS)
+signoff_views: $(FINAL_DB) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
+
+$(STAMPS)/cts: $(PLACE_DB) stamps_always
+	@$(STAMP) $@ $(PLACE_DB) $(FUNC_SDC) flow/cts.tcl $(BACKEND_SETUP)
+$(STAMPS)/route: $(CTS_DB) stamps_always
+	@$(STAMP) $@ $(CTS_DB) $(FUNC_SDC) flow/route.tcl $(BACKEND_SETUP)
+$(STAMPS)/finish: $(ROUTE_DB) stamps_always
+	@$(STAMP) $@ $(ROUTE_DB) flow/finish.tcl flow/stream_gds.py $(BACKEND_SETUP)
+
+$(CTS_DB): $(STAMPS)/cts
+	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/4_1_cts.log flow/cts.tcl
+
+$(GRT_DB) $(ROUTE_DB) &: $(STAMPS)/route
+	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_route.log flow/route.tcl
+
+$(FINAL_DB) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMPS)/finish
+	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/6_finish.log flow/finish.tcl
+
+# insertion delay and skew per clock and crossing, one session per corner since the divided clocks mix corners
+clock_table: $(FINAL_DB)
+	@status=0; \
+	for corner in SS FF; do \
+	  CORNER=$$corner $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/clock_table_$$corner.log flow/clock_table.tcl || status=1; \
+	done; \
+	cat $(BUILD_DIR)/reports/clock_table_SS.txt $(BUILD_DIR)/reports/clock_table_FF.txt > $(CLOCK_TABLE); \
+	cat $(CLOCK_TABLE); \
+	exit $$status
+
+# the table must reject targets tightened tenfold
+clock_table_bad: $(FINAL_DB)
+	@if CORNER=SS TARGET_SCALE=0.1 $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/clock_table_bad.log flow/clock_table.tcl \
+	    > /dev/null; then \
+	  echo "clock table accepted targets scaled by 0.1"; exit 1; \
+	else \
+	  echo "clock table rejected targets scaled by 0.1, as it must"; \
+	fi

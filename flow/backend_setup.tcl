@@ -1,0 +1,50 @@
+set backend_threads 6
+set_thread_count $backend_threads
+
+# clock tree
+set clock_root_offset {0.0 0.0}
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_segments 1
+# the tree builder skips a net that already holds one of its own masters, so the buffers placed
+# ahead of it (tree root, macro pins) use masters that it is not given
+set tree_root_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_buffer BUFx4f_ASAP7_75t_L
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set macro_buffer_gap 1.5
+set divider_cells {
+  u_clock_reset.div_count* u_clock_reset.d2_q* u_clock_reset.d4_q*
+  u_clock_reset.u_mux_d2.* u_clock_reset.u_mux_d4.* u_clock_reset.u_mux_reg.*
+}
+# the divider sits on every divided clock's path, so it gets the fastest flavour
+set divider_inverter INVx3_ASAP7_75t_SL
+set divider_swaps {
+  SDFHx1_ASAP7_75t_L SDFHx4_ASAP7_75t_SL
+  AO22x2_ASAP7_75t_R AO22x2_ASAP7_75t_SL
+  INVx2_ASAP7_75t_R INVx2_ASAP7_75t_SL
+}
+
+# corners for repair after the tree
+set repair_corners {SS FF}
+set hold_margin 10
+set cts_setup_margin 10
+
+# clock targets (ps), at every corner
+set target_latency(clk_fs) 350
+set target_latency(divided) 420
+set working_latency(divided) 390
+set target_skew 80
+set working_crossing_lead 60
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_routing_layer M4
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_threads $backend_threads
+set congestion_iterations 10
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# stream out
+set gds_files [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
+set layer_map $platform_dir/KLayout/asap7.lyt

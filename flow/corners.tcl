@@ -1,0 +1,21 @@
+# timing views of several corners in one session
+proc read_corners {corners} {
+  source $::platform_dir/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat $::cell_libs($corner) $::macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# STA pins of one odb net whose instance matches a pattern
+proc net_pins {net pattern} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+    if {[string match $pattern [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}

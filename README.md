@@ -25,8 +25,8 @@ are still to come.
 | dfe_clk port budget, func | 1.6 ns | +1711.3 ps, placed | P1, 4b2c3ba |
 | setup, shift (10 ns) | met | +5651.1 ps, placed | P1, 4b2c3ba |
 | hold, both modes, SS and FF | met | +8.6 ps at SS with ideal clocks; FF not run | P1, 4b2c3ba |
-| insertion delay | clk_fs 350 ps, divided 420 ps | no clock tree yet | |
-| skew in each domain and at crossings | 80 ps | no clock tree yet | |
+| insertion delay | clk_fs 350 ps, divided 420 ps | clk_fs 349.4, clk_d2 353.2, clk_d4 455.6 ps at SS, first tree | C1, P1 database with flow/cts.tcl |
+| skew in each domain and at crossings | 80 ps | clk_d4 80.3 ps; clk_fs to clk_d4 crossings 150.0 ps at SS, first tree | C1, P1 database with flow/cts.tcl |
 | utilization (cells, taps, macros over core) | 53% | 52.99% at floorplan, 52.6% after repair | P1, 4b2c3ba |
 | width to height | 1.6:1 | 187.218 x 116.910 um core, 1.601 | P1, 4b2c3ba |
 | placed instances | about 50,000 | 48,111 standard cells at LAGS 24 | P1, 4b2c3ba |
@@ -49,9 +49,10 @@ netlist, a four-state reset simulation of the RTL in Icarus in which no
 output may be unknown after reset, and the SLVT share and utilization of the
 placed database.
 
-Open: clock tree synthesis, routing, GDS, extraction and the full sign-off
-run in both modes at both corners, coverage, and the clock table on a built
-tree. `signoff/pending` lists what a full run is known to miss.
+Open: the clock tree meets its targets except on clk_d4 (run C1); detailed
+routing, GDS, extraction and the full sign-off run in both modes at both
+corners, and coverage. The clock tree, route and finishing scripts
+(`make cts route finish clock_table`) have run through global route only. `signoff/pending` lists what a full run is known to miss.
 
 ## Use
 
