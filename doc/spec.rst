@@ -705,13 +705,15 @@ LAGS was planned at 32. The first synthesis at 32 gave 53,426 standard
 cells, and placement repair left 51,834 (run P0 in runs/). At 24 the same
 flow gives 49,546 and 48,111 (run P1), so each lag of both streams costs
 about 465 placed cells. The clock tree and the hold repair after it come on
-top. The allowance for them is about 1,900 cells, or 4% of the placed
-count: one clock buffer for about 20 flops (about 300 for 5,837 flops and
-18 macro pins) and one hold buffer for about 3.6 flops, the rate seen on
-ASAP7 blocks with fakeram macros. The placed count with that allowance is
-about 50,000 at LAGS 24 and about 54,000 at 32, so LAGS is set to 24, the
-lowest accepted value. With 24 lags each bank holds 3 lags, in slots 0
-to 2.
+top. Before the tree the allowance for them was taken as 4% (about 1,900
+cells, one clock buffer for about 20 flops and one hold buffer for about 3.6
+flops). The first tree (run C1) added 1,028 clock buffers, 590 scan_en
+buffers and 7,417 hold buffers, for 57,183 cells in all, so the allowance
+was too small. LAGS is 24, the lowest accepted value, which comes nearest
+50,000 at either allowance. The planned size is corrected to about 57,000
+placed instances with the function kept; the hold buffer count is expected
+to fall once hold is repaired one corner at a time. With 24 lags each bank
+holds 3 lags, in slots 0 to 2.
 
 The planned cell counts per unit stand as estimates in the table of
 `Units and pipeline`_. The measured ones at LAGS 24 are lag_array about 5,200,

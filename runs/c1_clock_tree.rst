@@ -3,8 +3,9 @@ Run C1: first clock tree and global route
 
 The clock tree, repair and global route scripts (``flow/cts.tcl``,
 ``flow/route.tcl``, ``flow/clock_table.tcl``) on the placed database of run
-P1, six threads. Detailed routing had not finished when this record was
-written, so nothing here is extracted or signed off.
+P1, six threads. Detailed routing was stopped after 18 minutes, at about 60% of
+its first pass with 6,115 violations open, so nothing here is extracted or
+signed off.
 
 The tree is built from a root at the core centre, between the coefficient
 RAMs, with the divider and bypass muxes moved there and swapped to the fast
@@ -71,6 +72,21 @@ ends of a tree that starts at the centre, while the clk_fs registers that
 cross to clk_d4 sit nearer the root. The working target of the
 specification (clk_fs crossing registers no earlier than the divided latency
 less 60 ps) is missed by 63.7 ps at SS.
+
+The tree and its repair brought the block to 57,183 cells: 1,028 clock
+buffers, 590 buffers on ``scan_en`` (which reached its 5,921 pins unbuffered
+from placement) and 7,417 hold buffers. Hold was repaired at SS and FF in
+one session with a 10 ps margin, which gives a divided clock the slow
+corner's latency up to its divider at the fast corner too, so part of that
+repair is for misses that a one-corner analysis would not show.
+
+The clk_d4 branches behind clock gates are three buffer levels deep, and the
+busiest gates drive 64 to 96 bank capture registers. The tree builder pads
+every other clk_d4 register to match, which sets the 455.6 ps. Level
+balancing, no insertion delay, larger clusters, gates driving their
+registers directly and clocking the divider ahead of the root buffer did
+not bring clk_d4 below 455 ps. The double-width rule for the trunk is not
+applied yet.
 
 After the tree and its repair, setup at SS was +11.4 ps on clk_fs, +374.6 ps
 on clk_d2 and +325.8 ps on clk_d4, and hold +7.4 ps. Global route on M1 to

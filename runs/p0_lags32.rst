@@ -28,7 +28,8 @@ threads, 15 minutes. The run exists to size the lag arrays.
      - +18.9
 
 Each lag of both streams costs about 465 placed cells. Counting the clock
-tree and hold buffers still to come (about 4%, see the specification's Size
-section), LAGS 32 would give about 54,000 instances and LAGS 24 about
-50,000, so LAGS is 24. The worst clk_fs path at 32 is in the post-filter as
+tree and hold buffers still to come at the 4% then assumed, LAGS 32 would
+give about 54,000 instances and LAGS 24 about 50,000, so LAGS is 24. The
+first tree (run C1) added far more hold buffers than that, which moves both
+sizes up and leaves 24 the nearest. The worst clk_fs path at 32 is in the post-filter as
 at 24; the lag units are not the limit at either size.

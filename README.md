@@ -29,7 +29,7 @@ are still to come.
 | skew in each domain and at crossings | 80 ps | clk_d4 80.3 ps; clk_fs to clk_d4 crossings 150.0 ps at SS, first tree | C1, P1 database with flow/cts.tcl |
 | utilization (cells, taps, macros over core) | 53% | 52.99% at floorplan, 52.6% after repair | P1, 4b2c3ba |
 | width to height | 1.6:1 | 187.218 x 116.910 um core, 1.601 | P1, 4b2c3ba |
-| placed instances | about 50,000 | 48,111 standard cells at LAGS 24 | P1, 4b2c3ba |
+| placed instances | about 50,000 | 48,111 standard cells at LAGS 24 before the tree; 57,183 after the first tree and hold repair | P1, 4b2c3ba; C1 |
 | SLVT share | 25% of cells at most | 0.05% (24 cells) | P1, 4b2c3ba |
 | routing layers | M1 to M7 | not routed yet | |
 | static IR drop | 2.5% per rail | not run yet | |
