@@ -5,17 +5,26 @@ include flow/flow.mk
 include flow/backend.mk
 include tests/checks.mk
 
-.PHONY: check function early cases clean
+.PHONY: check function early signoff cases clean
 
 # continuous integration: function checks, the flow through placement, the floorplan check, the early
 # sign-off and the project's own checks with their bad inputs
 check: function check_floorplan check_floorplan_bad early own_checks
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 early: $(STITCH_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DB) --out $(SIGNOFF_OUT)/early
+
+# the whole flow to GDS, signoff's full run in both modes, then the project's own checks on the final
+# database; signoff's verdict and the checks' results are all printed before the status is returned
+signoff: signoff_views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory own_checks clock_table clock_table_bad CHECKS_DB=$(FINAL_DB) \
+	  CHECKS_DIR=$(BUILD_DIR)/checks_final || status=1; \
+	exit $$status
 
 # bench vectors from the reference model
 cases:

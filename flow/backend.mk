@@ -1,5 +1,6 @@
 # clock tree, routing, finishing and the clock table, after placement (flow.mk)
 CTS_DB := $(BUILD_DIR)/4_1_cts.odb
+HOLD_DB := $(BUILD_DIR)/4_2_hold.odb
 GRT_DB := $(BUILD_DIR)/5_1_grt.odb
 ROUTE_DB := $(BUILD_DIR)/5_2_route.odb
 FINAL_DB := $(BUILD_DIR)/6_final.odb
@@ -9,29 +10,41 @@ FINAL_NETLIST := $(BUILD_DIR)/6_final.v
 CLOCK_TABLE := $(BUILD_DIR)/reports/clock_table.txt
 BACKEND_SETUP := $(FLOW_SETUP) flow/common.tcl flow/backend_setup.tcl flow/corners.tcl
 
-# six threads; BACKEND_CPUS (for example 8-13) pins them
+# eight threads (flow/backend_setup.tcl); BACKEND_CPUS (for example 8-13) pins them
 BACKEND_CPUS ?=
 BACKEND_OPENROAD ?= $(if $(BACKEND_CPUS),taskset -c $(BACKEND_CPUS) )openroad -no_init -no_splash -exit
 
-.PHONY: cts route finish signoff_views clock_table clock_table_bad
+.PHONY: cts hold grt route finish signoff_views clock_table clock_table_bad
 
 cts: $(CTS_DB)
+hold: $(HOLD_DB)
+grt: $(GRT_DB)
 route: $(ROUTE_DB)
 finish: $(FINAL_DB) $(FINAL_GDS)
 signoff_views: $(FINAL_DB) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
 
 $(STAMPS)/cts: $(PLACE_DB) stamps_always
 	@$(STAMP) $@ $(PLACE_DB) $(FUNC_SDC) flow/cts.tcl $(BACKEND_SETUP)
-$(STAMPS)/route: $(CTS_DB) stamps_always
-	@$(STAMP) $@ $(CTS_DB) $(FUNC_SDC) flow/route.tcl $(BACKEND_SETUP)
+$(STAMPS)/hold: $(CTS_DB) stamps_always
+	@$(STAMP) $@ $(CTS_DB) $(FUNC_SDC) flow/hold.tcl $(BACKEND_SETUP)
+$(STAMPS)/grt: $(HOLD_DB) stamps_always
+	@$(STAMP) $@ $(HOLD_DB) $(FUNC_SDC) flow/route.tcl $(BACKEND_SETUP)
+$(STAMPS)/drt: $(GRT_DB) stamps_always
+	@$(STAMP) $@ $(GRT_DB) flow/drt.tcl $(BACKEND_SETUP)
 $(STAMPS)/finish: $(ROUTE_DB) stamps_always
 	@$(STAMP) $@ $(ROUTE_DB) flow/finish.tcl flow/stream_gds.py $(BACKEND_SETUP)
 
 $(CTS_DB): $(STAMPS)/cts
 	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/4_1_cts.log flow/cts.tcl
 
-$(GRT_DB) $(ROUTE_DB) &: $(STAMPS)/route
-	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_route.log flow/route.tcl
+$(HOLD_DB): $(STAMPS)/hold
+	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/4_2_hold.log flow/hold.tcl
+
+$(GRT_DB): $(STAMPS)/grt
+	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_1_grt.log flow/route.tcl
+
+$(ROUTE_DB): $(STAMPS)/drt
+	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_2_route.log flow/drt.tcl
 
 $(FINAL_DB) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMPS)/finish
 	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/6_finish.log flow/finish.tcl

@@ -1,4 +1,5 @@
-set backend_threads 6
+# eight threads; runs repeat exactly only at a fixed count
+set backend_threads 8
 set_thread_count $backend_threads
 
 # clock tree
@@ -24,10 +25,14 @@ set divider_swaps {
   INVx2_ASAP7_75t_R INVx2_ASAP7_75t_SL
 }
 
-# corners for repair after the tree
-set repair_corners {SS FF}
+# corners for repair after the tree, one session each
+set setup_corners {SS}
+set hold_corners {FF}
 set hold_margin 10
 set cts_setup_margin 10
+set grt_setup_margin 5
+# clock gates with more registers than this are split by location
+set clock_gate_max_sinks 16
 
 # clock targets (ps), at every corner
 set target_latency(clk_fs) 350
@@ -40,7 +45,9 @@ set working_crossing_lead 60
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# run C1 overflowed on M4 and M6 at the bank channel mouths while M5 to M7 were a quarter used at most,
+# so the upper layers keep less in reserve
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 set route_threads $backend_threads
 set congestion_iterations 10
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -44,7 +44,7 @@ foreach inst $divider {
 }
 puts "divider and muxes: [llength $divider] cells"
 
-read_corners $repair_corners
+read_corners $setup_corners
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $wire_rc_clock_layer
@@ -146,6 +146,81 @@ foreach inst [macros] {
 }
 puts "macro clock buffers: [llength $macro_buffers]"
 
+# a clock gate with many registers is split by location, so that each copy drives a local group
+# directly; run C1 found three buffer levels under the bank capture gates (64 and 96 registers),
+# which set the clk_d4 insertion delay
+proc sink_groups {sinks max_sinks} {
+  if {[llength $sinks] <= $max_sinks} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
+    [sink_groups [lrange $sorted $half end] $max_sinks]]
+}
+
+set gate_copies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set gclk [$inst findITerm GCLK]
+  set sinks {}
+  foreach iterm [[$gclk getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $sinks] <= $clock_gate_max_sinks} {
+    continue
+  }
+  set groups [sink_groups $sinks $clock_gate_max_sinks]
+  set index 0
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach sink $group {
+      set x [expr {$x + [lindex $sink 1]}]
+      set y [expr {$y + [lindex $sink 2]}]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    if {$index == 0} {
+      set gate $inst
+    } else {
+      set name "[$inst getName]_copy$index"
+      set gate [odb::dbInst_create $block $master $name]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "${name}_gclk"]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "clock gate copies: $gate_copies"
+
 # legal, then the root cells stay put
 detailed_placement
 foreach inst [concat $divider $trunk] {
@@ -188,15 +263,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_slack $report_dir/4_1_cts_before_repair_slack.txt
 
-# slew and capacitance, then hold at both corners and setup at the slow one
+# slew and capacitance, then setup at the slow corner, the only one loaded here; hold follows in a
+# session of its own for each corner (flow/hold.tcl, flow/route.tcl), since with both corners loaded a
+# divided clock takes the slow corner's latency up to its divider at the fast corner too
 # the static test inputs reach thousands of pins, and repair skips a net under case analysis, so it is lifted here
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_utilization $max_utilization
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utilization
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utilization
 detailed_placement
