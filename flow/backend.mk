@@ -3,6 +3,8 @@ CTS_DB := $(BUILD_DIR)/4_1_cts.odb
 HOLD_DB := $(BUILD_DIR)/4_2_hold.odb
 GRT_DB := $(BUILD_DIR)/5_1_grt.odb
 ROUTE_DB := $(BUILD_DIR)/5_2_route.odb
+ECO_SETUP_DB := $(BUILD_DIR)/5_3_eco_setup.odb
+ECO_HOLD_DB := $(BUILD_DIR)/5_4_eco_hold.odb
 FINAL_DB := $(BUILD_DIR)/6_final.odb
 FINAL_GDS := $(BUILD_DIR)/6_final.gds
 FINAL_DEF := $(BUILD_DIR)/6_final.def
@@ -14,12 +16,13 @@ BACKEND_SETUP := $(FLOW_SETUP) flow/common.tcl flow/backend_setup.tcl flow/corne
 BACKEND_CPUS ?=
 BACKEND_OPENROAD ?= $(if $(BACKEND_CPUS),taskset -c $(BACKEND_CPUS) )openroad -no_init -no_splash -exit
 
-.PHONY: cts hold grt route finish signoff_views clock_table clock_table_bad
+.PHONY: cts hold grt route eco finish signoff_views clock_table clock_table_bad
 
 cts: $(CTS_DB)
 hold: $(HOLD_DB)
 grt: $(GRT_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_HOLD_DB)
 finish: $(FINAL_DB) $(FINAL_GDS)
 signoff_views: $(FINAL_DB) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
 
@@ -31,8 +34,12 @@ $(STAMPS)/grt: $(HOLD_DB) stamps_always
 	@$(STAMP) $@ $(HOLD_DB) $(FUNC_SDC) flow/route.tcl $(BACKEND_SETUP)
 $(STAMPS)/drt: $(GRT_DB) stamps_always
 	@$(STAMP) $@ $(GRT_DB) flow/drt.tcl $(BACKEND_SETUP)
-$(STAMPS)/finish: $(ROUTE_DB) stamps_always
-	@$(STAMP) $@ $(ROUTE_DB) flow/finish.tcl flow/stream_gds.py $(BACKEND_SETUP)
+$(STAMPS)/eco_setup: $(ROUTE_DB) stamps_always
+	@$(STAMP) $@ $(ROUTE_DB) $(FUNC_SDC) flow/eco.tcl $(BACKEND_SETUP)
+$(STAMPS)/eco_hold: $(ECO_SETUP_DB) stamps_always
+	@$(STAMP) $@ $(ECO_SETUP_DB) $(FUNC_SDC) flow/eco.tcl $(BACKEND_SETUP)
+$(STAMPS)/finish: $(ECO_HOLD_DB) stamps_always
+	@$(STAMP) $@ $(ECO_HOLD_DB) flow/finish.tcl flow/stream_gds.py $(BACKEND_SETUP)
 
 $(CTS_DB): $(STAMPS)/cts
 	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/4_1_cts.log flow/cts.tcl
@@ -45,6 +52,15 @@ $(GRT_DB): $(STAMPS)/grt
 
 $(ROUTE_DB): $(STAMPS)/drt
 	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_2_route.log flow/drt.tcl
+
+# timing repair on the routed database, setup at SS, then hold at FF
+$(ECO_SETUP_DB): $(STAMPS)/eco_setup
+	ECO_CORNER=SS ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco_setup \
+	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco_setup.log flow/eco.tcl
+
+$(ECO_HOLD_DB): $(STAMPS)/eco_hold
+	ECO_CORNER=FF ECO_INPUT=5_3_eco_setup ECO_OUTPUT=5_4_eco_hold \
+	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_4_eco_hold.log flow/eco.tcl
 
 $(FINAL_DB) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMPS)/finish
 	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/6_finish.log flow/finish.tcl

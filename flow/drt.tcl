@@ -5,7 +5,6 @@ source flow/backend_setup.tcl
 # detailed route along the guides that global route stored in the database
 read_stage 5_1_grt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/5_2_antenna.txt
 write_stage 5_2_route
