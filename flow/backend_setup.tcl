@@ -37,8 +37,10 @@ set cts_setup_margin 10
 set grt_setup_margin 5
 set eco_setup_margin 3
 set eco_hold_margin 5
-# clock gates with more registers than this are split by location
+# clock gates with more registers, and clk_fs gates with registers spread wider (um, half perimeter),
+# are split by location
 set clock_gate_max_sinks 16
+set clock_gate_max_span 40
 
 # clock targets (ps), at every corner
 set target_latency(clk_fs) 350

@@ -146,13 +146,10 @@ foreach inst [macros] {
 }
 puts "macro clock buffers: [llength $macro_buffers]"
 
-# a clock gate with many registers is split by location, so that each copy drives a local group
-# directly; run C1 found three buffer levels under the bank capture gates (64 and 96 registers),
-# which set the clk_d4 insertion delay
-proc sink_groups {sinks max_sinks} {
-  if {[llength $sinks] <= $max_sinks} {
-    return [list $sinks]
-  }
+# a clock gate with many registers, or a clk_fs gate with scattered ones, is split by location, so
+# that each copy drives a local group; a lag unit's 12 snapshot registers spread over the core's height
+# made the latest clk_fs branch, while splitting the divided gates by spread made clk_d4 later
+proc sink_groups {sinks max_sinks max_span} {
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -161,11 +158,15 @@ proc sink_groups {sinks max_sinks} {
   }
   set xs [lsort -real $xs]
   set ys [lsort -real $ys]
+  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] <= $max_sinks && ([llength $sinks] == 1 || $span <= $max_span)} {
+    return [list $sinks]
+  }
   set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
   set sorted [lsort -real -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
-    [sink_groups [lrange $sorted $half end] $max_sinks]]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
+    [sink_groups [lrange $sorted $half end] $max_sinks $max_span]]
 }
 
 set gate_copies 0
@@ -182,10 +183,14 @@ foreach inst [$block getInsts] {
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  if {[llength $sinks] <= $clock_gate_max_sinks} {
+  set span 1e9
+  if {[[$inst findITerm CLK] getNet] eq [[$tree_root findITerm Y] getNet]} {
+    set span [expr {$clock_gate_max_span * $dbu}]
+  }
+  set groups [sink_groups $sinks $clock_gate_max_sinks $span]
+  if {[llength $groups] == 1} {
     continue
   }
-  set groups [sink_groups $sinks $clock_gate_max_sinks]
   set index 0
   foreach group $groups {
     set x 0
@@ -199,7 +204,7 @@ foreach inst [$block getInsts] {
     if {$index == 0} {
       set gate $inst
     } else {
-      set name "[$inst getName]_copy$index"
+      set name "[string map {\\ {} [ _ ] _} [$inst getName]]_copy$index"
       set gate [odb::dbInst_create $block $master $name]
       foreach pin {CLK ENA SE} {
         [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
