@@ -83,9 +83,10 @@ fixes in place.
        insertion limits, so with default clock wiring the divided clocks
        exceeded 420 ps at the west loop-code registers.
      - medium
-     - SLVT divider, mux and trunk on double-width M6 and M7, loop-code
-       registers and coefficient RAMs near the root, working targets of
-       390 ps and the -60 ps rule.
+     - SLVT divider, mux, trunk and divided trees, clk_fs crossing
+       registers balanced late by delay buffers, loop-code registers and
+       coefficient RAMs near the root, working targets of 390 ps and the
+       -60 ps rule.
      - clock table script
    * - DR-9
      - Hanging the 18 macro clock pins (850 fF) on the tree after clock tree

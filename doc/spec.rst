@@ -613,12 +613,12 @@ fences, so repair and clock buffers stay free.
 Clock structure
 ===============
 
-clk_fs enters at the northeast corner and runs on a trunk of large buffers
-to a root near the block center. The divider and the bypass muxes sit at the
-root, so the clk_fs tree and the divided trees start from one point. The
-trunk and the first two levels of every tree are routed on M6 and M7 with a
-non-default rule of double width and spacing. The divider, the muxes and the
-trunk use SLVT cells to keep their delay short.
+clk_fs enters at the northeast corner and runs on a trunk of two SLVT
+BUFx16f buffers to a root near the block center. The divider and the bypass
+muxes sit at the root in SLVT, so the clk_fs tree and the divided trees
+start from one point. The clk_fs registers hang on a root buffer of their
+own beside the divider. Clock nets are routed on M4 to M7 with the default
+rule.
 
 .. list-table::
    :header-rows: 1
@@ -640,18 +640,29 @@ trunk use SLVT cells to keep their delay short.
      - no clk_fs crossing register earlier than the divided latency
        less 60 ps
 
-The divider and mux add more delay than the 70 ps between the two insertion
-limits, so the clk_fs registers at crossings are balanced late. The 390 ps
-target keeps 30 ps of the divided limit for the routed tree, and the -60 ps
-rule keeps 20 ps of the 80 ps skew limit for variation between corners.
+The divider and mux add about 100 ps at SS before the divided trees begin,
+more than the 70 ps between the two insertion limits. The divided trees
+therefore use SLVT buffers and clock gates, and the clk_fs registers at
+crossings are balanced late. After the tree is built, each clk_fs crossing
+register that lies more than 8 ps before the latest divided crossing
+register less 70 ps gets a delay buffer on its leaf (BUFx2, or BUFx4f in
+SLVT for the last 16 to 18 ps), as long as it stays within the clk_fs
+limit.
+
+Clock gates with more than 16 registers, and clk_fs gates whose registers
+spread more than 40 um, are split by location before the tree, so that each
+copy drives a local group. The tree builder treats the gates and the macro
+clock buffers as macro sinks and balances the register tree against them.
+For the divided trees they are clustered by up to 8 within 40 um, which
+shortens their leaves.
 
 Each macro clock pin has its own buffer beside it, placed before clock tree
-synthesis. Its input is a sink of the register tree of its clock, so the
-tree is balanced with the 18 macro clock pins included. ``dfe_clk`` is
-driven from the clk_d4 tree at the latency of the DFE output registers, so
-the forwarded clock and its data leave together. The measured insertion
-delay and skew per clock and at each crossing are recorded by the clock
-table script.
+synthesis, so the tree is balanced with the 18 macro clock pins included.
+``dfe_clk`` is driven from the clk_d4 tree at the latency of the DFE output
+registers, so the forwarded clock and its data leave together. The measured
+insertion delay and skew per clock and at each crossing are written by the
+clock table script (``make clock_table``) at SS and FF. The experiments
+behind these choices are recorded as run C2.
 
 
 Power grid
@@ -676,8 +687,9 @@ analysis each fakeregfile_64x64 counts 0.5 mW and each fakeram7_256x32
 Threshold voltages
 ==================
 
-LVT is the base threshold for flops and clock buffers. SLVT is used on the
-divider, the bypass muxes, the clock trunk and critical paths, on no more
+LVT is the base threshold for flops and the clk_fs and clk_reg clock
+buffers. SLVT is used on the divider, the bypass muxes, the clock trunk,
+the divided trees and critical paths, on no more
 than 25% of the cells. RVT may replace LVT where slack allows.
 
 
@@ -719,6 +731,21 @@ The planned cell counts per unit stand as estimates in the table of
 `Units and pipeline`_. The measured ones at LAGS 24 are lag_array about 5,200,
 ntf_accum 5,200 and post_filter 6,700 per stream, so the banks and the
 post-filter are larger than planned and the lag arrays smaller.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at LAGS 24 as it stands in ``rtl/`` since commit 55b85eb.
+The first full pass to GDS called for no RTL change: every timing, clock
+and layout miss it found was closed or is open in the flow. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, and its commit must give it.
+
+The outline follows from the frozen netlist by the rule of `Floorplan`_:
+standard cells 6,978 um2 after the scan swap, taps 172 um2 and macros
+4,448 um2, at 53% and 1.6:1, give a core of 187.218 x 116.910 um and a die
+of 189.378 x 119.070 um (22,549 um2).
 
 
 Sizes and margins

@@ -75,6 +75,34 @@ sources.VSS = [
   ["M7", 186.680, 1.571], ["M7", 186.680, 20.892], ["M7", 186.680, 40.214], ["M7", 186.680, 59.535], ["M7", 186.680, 78.856], ["M7", 186.680, 98.178], ["M7", 186.680, 117.499],
 ]
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level", "u_reg_port.ack_level", "u_reg_port.busy_level"]
+reason = "four-phase register handshake; each level crosses on a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fs_n"]
+to = ["u_clock_reset.u_sync_fs_reset.stage1_q"]
+reason = "asynchronous assertion, release through a two-flop synchronizer on clk_fs"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_clock_reset.u_sync_reg_reset.stage1_q"]
+reason = "asynchronous assertion, release through a two-flop synchronizer on clk_reg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.request_wdata"]
+reason = "request fields are held from before the request level rises until the handshake closes; clk_d4 loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data is held while the acknowledge level is high; clk_reg loads it on the synchronized acknowledge"
+
 [[extra_bench]]
 top = "outflow_dec_bypass_tb"
 files = ["tb/outflow_dec_bypass_tb.sv"]
