@@ -19,7 +19,7 @@ early: $(STITCH_DB)
 
 # the whole flow to GDS, signoff's full run in both modes, then the project's own checks on the final
 # database; signoff's verdict and the checks' results are all printed before the status is returned
-signoff: signoff_views
+signoff: signoff_views views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own_checks clock_table clock_table_bad CHECKS_DB=$(FINAL_DB) \

@@ -13,28 +13,39 @@ Outflow-DEC Interface.
 Hand-off views
 ==============
 
-The views are built by make from the routed database of the block.
+The views are built by ``make signoff_views views`` from the routed
+database of the block and written to ``build/outflow_dec/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
+   * - database
+     - ``6_final.odb``, ``6_final.def``
+     - routed, filled block
    * - GDS
-     - routed layout, with the layouts of the 18 macros merged
+     - ``6_final.gds``
+     - routed layout with the kit's cell layouts merged; the two macro
+       types have no layout and stand as empty cells of their names
    * - LEF
-     - abstract with pins on M4 to M7, routing blockages up to M7 and the
-       M7 supply straps as VDD and VSS pins
-   * - Liberty
-     - timing model of the block, one file per corner (SS and FF), each
-       written in a session of its own
+     - ``6_final.lef``
+     - abstract written by ``write_abstract_lef``, with the occupied
+       layers as blockages
    * - netlist
+     - ``6_final.v``
      - final Verilog netlist with scan chains and clock tree
    * - SPEF
-     - extracted parasitics of the routed block, per corner
+     - ``6_final.spef``
+     - parasitics extracted from the routed block; one set of extraction
+       rules serves both corners
    * - SDC
-     - constraints of the functional mode (``func``) and of the scan shift
-       mode (``shift``)
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - constraints of the functional mode and of the scan shift mode
+
+Liberty timing models of the block are not built yet. The table of
+measured insertion delay and skew is written by ``make clock_table``.
 
 The two macro types (fakeregfile_64x64 and fakeram7_256x32) have only a
 typical timing view. Their delays carry a derate of 10% early and late, and

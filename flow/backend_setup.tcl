@@ -70,7 +70,11 @@ set min_clock_routing_layer M4
 set layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 set route_threads $backend_threads
 set congestion_iterations 10
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# a gap takes fill of its neighbours' threshold implant, so every flavour in use has its own
+set fill_cells {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 
 # stream out
 set gds_files [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/common.tcl
 source flow/backend_setup.tcl
+source flow/corners.tcl
 
 set corner $::env(CORNER)
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "6_final"}]
@@ -14,8 +15,7 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $wire_rc_clock_layer
 if {[[$block findNet $clock_pin] getWire] ne "NULL"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_for_timing clock_table_$corner
 } else {
   estimate_parasitics -placement
 }

@@ -19,3 +19,15 @@ proc net_pins {net pattern} {
   }
   return $found
 }
+
+# extraction reaches the timer only through a SPEF read back
+proc extract_for_timing {name} {
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner X
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  set spef $::build_dir/objects/$name.spef
+  write_spef $spef
+  read_spef $spef
+}

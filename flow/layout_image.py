@@ -1,5 +1,5 @@
 # openroad -python -exit flow/layout_image.py DATABASE PICTURE
-# cells coloured by unit, macros in grey, on a white die
+# cells coloured by unit, clock buffers in black, macros in grey, on a white die; fill is left out
 import struct
 import sys
 import zlib
@@ -24,6 +24,8 @@ colours = [
 other = (150, 150, 150)
 macro_fill = (90, 90, 90)
 tap_fill = (215, 215, 215)
+clock_fill = (0, 0, 0)
+clock_prefixes = ("clkbuf_", "delaybuf_", "clk_fs_")
 
 db = odb.dbDatabase.create()
 odb.read_db(db, database_path)
@@ -55,9 +57,14 @@ def unit_colour(name):
 # cells first, macros on top
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.isBlock() or not inst.isPlaced():
+    if master.isBlock() or not inst.isPlaced() or master.getName().startswith("FILLER"):
         continue
-    colour = tap_fill if master.getName().startswith("TAPCELL") else unit_colour(inst.getName())
+    if master.getName().startswith("TAPCELL"):
+        colour = tap_fill
+    elif inst.getName().startswith(clock_prefixes):
+        colour = clock_fill
+    else:
+        colour = unit_colour(inst.getName())
     fill(inst.getBBox(), colour)
 
 for inst in block.getInsts():

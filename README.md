@@ -57,19 +57,27 @@ corners, and coverage. The clock tree, route and finishing scripts
 ## Use
 
 The test command is `make check`, which `.ci/run` calls. It runs signoff's
-lock, design, bench and mutants checks, the flow through placement, the
-floorplan check on the stitched placement and on a copy with a macro turned
-by 90 degrees (which must fail), and `signoff run --early` on the stitched
-placement. It takes about 25 minutes on 15 cores.
+lock, design, bench, coverage and mutants checks, the flow through
+placement, the floorplan check on the stitched placement and on a copy with
+a macro turned by 90 degrees (which must fail), `signoff run --early` on the
+stitched placement, and the project's own checks on the placement. It takes
+about 25 minutes on 15 cores.
 
 | Command | What it does |
 |---|---|
 | `make check` | the CI checks above |
+| `make signoff` | the whole flow to GDS and the hand-off views, `signoff run signoff/outflow_dec.toml`, then the own checks and the clock table on the final database (about 4 hours on 15 cores) |
+| `make finish` | the flow to the filled, routed database and its GDS |
+| `make clock_table` | insertion delay and skew per clock and at the crossings, at SS and FF, against the targets |
 | `make own_checks` | scan shift, four-state reset and threshold-share checks, each with its bad input |
 | `make place report_modes` | synthesis through placement repair, then setup and hold per clock in both modes |
 | `make cases` | the bench vectors from the reference model (`model/make_cases.py`) |
 | `make clean` | removes `build/outflow_dec` and `build/signoff` |
 
+The backend stages after placement are `cts`, `hold`, `grt`, `route`, `eco`
+and `finish`, each a database of its own (`4_1_cts` to `6_final`); the
+repair stages on the routed database (`flow/eco.tcl`) mend slew, setup at
+SS and hold at FF in both modes, then route the touched nets once.
 Stages write `build/outflow_dec/` and restart when the content of their
 inputs changes (`flow/stamp.sh`).
 
