@@ -27,6 +27,7 @@ proc extract_for_timing {name} {
     set ::extraction_corner X
   }
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  file mkdir $::build_dir/objects
   set spef $::build_dir/objects/$name.spef
   write_spef $spef
   read_spef $spef
