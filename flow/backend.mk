@@ -45,8 +45,8 @@ $(STAMPS)/eco_hold: $(ECO_SETUP_DB) stamps_always
 	@$(STAMP) $@ $(ECO_SETUP_DB) $(FUNC_SDC) flow/eco.tcl $(BACKEND_SETUP)
 $(STAMPS)/eco_shift: $(ECO_HOLD_DB) stamps_always
 	@$(STAMP) $@ $(ECO_HOLD_DB) $(SHIFT_SDC) flow/eco.tcl $(BACKEND_SETUP)
-$(STAMPS)/finish: $(ECO_DB) stamps_always
-	@$(STAMP) $@ $(ECO_DB) flow/finish.tcl flow/stream_gds.py $(BACKEND_SETUP)
+$(STAMPS)/finish: $(ROUTE_DB) stamps_always
+	@$(STAMP) $@ $(ROUTE_DB) flow/finish.tcl flow/stream_gds.py $(BACKEND_SETUP)
 
 $(CTS_DB): $(STAMPS)/cts
 	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/4_1_cts.log flow/cts.tcl
@@ -61,7 +61,8 @@ $(ROUTE_DB): $(STAMPS)/drt
 	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_2_route.log flow/drt.tcl
 
 # repair on the routed database: design rules and setup at SS, hold at FF in both modes, then one
-# incremental route of every touched net
+# incremental route of every touched net; not yet ahead of finish, since its detailed route stopped
+# without a message in run F2
 $(ECO_SETUP_DB): $(STAMPS)/eco_setup
 	ECO_CORNER=SS ECO_REPAIR=setup ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco_setup \
 	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco_setup.log flow/eco.tcl

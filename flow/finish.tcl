@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/common.tcl
 source flow/backend_setup.tcl
 
-read_stage 5_5_eco
+read_stage 5_2_route
 set block [ord::get_db_block]
 
 # every row filled, supplies of the fill joined to the grid
