@@ -546,10 +546,14 @@ module outflow_dec_tb;
     int got;
     longint lat;
     if (fs_state != FS_RUN) begin
-      if (((epoch > 0 && fs_edge - fall_edge >= 12) || reset_ticks >= 24) && dfe_valid !== 1'b0)
-        fail("dfe_valid high on a dfe_clk edge during the sample reset");
-      if (dfe_valid === 1'b0 && (dfe_i !== 18'h0 || dfe_q !== 18'h0))
-        fail("dfe data not 0 while dfe_valid is low");
+      // outputs are judged only once the reset has reached them, since a random start may clock the
+      // output registers before it does
+      if ((epoch > 0 && fs_edge - fall_edge >= 12) || reset_ticks >= 24) begin
+        if (dfe_valid !== 1'b0)
+          fail("dfe_valid high on a dfe_clk edge during the sample reset");
+        else if (dfe_i !== 18'h0 || dfe_q !== 18'h0)
+          fail("dfe data not 0 while dfe_valid is low");
+      end
       return;
     end
     if (dfe_valid !== 1'b1) begin

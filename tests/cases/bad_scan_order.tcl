@@ -34,4 +34,11 @@ $after connect $into_second
 
 [stage 12 200] disconnect
 
-write_verilog $::env(NETLIST)
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match FILLER* $name] || [string match TAPCELL* $name] || [string match DECAP* $name]} {
+    dict set masters $name 1
+  }
+}
+write_verilog -remove_cells [dict keys $masters] $::env(NETLIST)
