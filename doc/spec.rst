@@ -720,12 +720,14 @@ about 465 placed cells. The clock tree and the hold repair after it come on
 top. Before the tree the allowance for them was taken as 4% (about 1,900
 cells, one clock buffer for about 20 flops and one hold buffer for about 3.6
 flops). The first tree (run C1) added 1,028 clock buffers, 590 scan_en
-buffers and 7,417 hold buffers, for 57,183 cells in all, so the allowance
-was too small. LAGS is 24, the lowest accepted value, which comes nearest
-50,000 at either allowance. The planned size is corrected to about 57,000
-placed instances with the function kept; the hold buffer count is expected
-to fall once hold is repaired one corner at a time. With 24 lags each bank
-holds 3 lags, in slots 0 to 2.
+buffers and 7,417 hold buffers, most of them for hold misses that a
+session with both corners loaded reports at the divided clocks. With hold
+repaired one corner at a time and the trees balanced at the crossings,
+the routed block of run F2 has 51,943 standard cells (1,375 of them clock
+cells and 2,062 hold buffers) and 5,892 taps, or 57,853 instances with the
+macros. LAGS is 24, the lowest accepted value, which comes nearest 50,000.
+The planned size is about 52,000 standard cells with the function kept.
+With 24 lags each bank holds 3 lags, in slots 0 to 2.
 
 The planned cell counts per unit stand as estimates in the table of
 `Units and pipeline`_. The measured ones at LAGS 24 are lag_array about 5,200,

@@ -2,3 +2,5 @@ run,commit,stage,lags,standard_cells,utilisation_pct,core_um,setup_wns_func_ps,s
 P0,7e3b35f,placement repair,32,51834,52.9,191.754 x 119.880,41.3,0,,,,not routed,not routed,"LAGS 32 set in the run's copy of rtl/outflow_dec.sv; for the LAGS decision"
 P1,4b2c3ba,placement repair,24,48111,52.6,187.218 x 116.910,18.9,0,8.6,5651.1,8.6,not routed,not routed,"SS, ideal clocks, 5% OCV and uncertainty; worst clk_fs path in post_filter"
 C1,7e3b35f + clock tree and route scripts of the next commit,global route,24,,,187.218 x 116.910,-34.0,-65.9,-48.3,,,95,not routed,"from the P1 placement; clock tree met clk_fs and clk_d2 targets, missed clk_d4 insertion (455.6 ps) and the clk_fs to clk_d4 skew (150.0 ps) at SS"
+F1,c78ee40,"detailed route, full sign-off",24,52727,55.5,187.218 x 116.910,-11.3,-11.3,-5.5,3541.4,-59.2,0,"router 0; deck clean but for stock-block rules","from the P1 placement with the first tree; sign-off before the routed-database repair; slew 180 pins over 0.32 ns; hold at FF (func) and SS (shift)"
+F2,3d0eafe,"detailed route, full sign-off",24,51943,55.3,187.218 x 116.910,-6.2,-6.2,-7.5,3543.2,-39.4,0,"router 0; deck clean but for stock-block rules","balanced tree of run C2; routed-database repair not in the database (its detailed route stopped); slew 141 pins over 0.32 ns; clk_fs/clk_d4 crossing skew 106.8 ps at SS"

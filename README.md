@@ -10,49 +10,55 @@ writes post-filter taps and loop codes for 16 tuning states. The block is
 implemented flat on ASAP7 as `outflow_dec`, with 16 fakeregfile_64x64 and
 2 fakeram7_256x32 macros.
 
-![Placed block, run P1: lag arrays red, post-filters yellow, decimators green and blue, banks magenta beside the grey macros, retune teal](runs/p1_place.png)
+![Routed block, run F2: lag arrays red, post-filters yellow, decimators green and blue, banks magenta beside the grey macros, retune teal, clock buffers black](runs/f2_final.png)
 
 ## Targets and results
 
-Figures are at the SS corner with 5% OCV unless a row says otherwise. The
-design is not signed off: the clock tree, routing and the full sign-off run
-are still to come.
+Figures are from run F2 (commit 3d0eafe, the flow of `make finish` on the
+placement of run P1) and its full sign-off run, at the SS corner with 5% OCV
+unless a row says otherwise. The full sign-off run of run F2 ends in SIGNOFF OPEN. Every check passes
+except the setup, hold and slew items in `signoff/pending`, which the
+repair stage on the routed database mended but could not route in that run.
+The clk_fs/clk_d4 crossing skew after routing is also open.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_fs setup, func | met at 904.225 ps | +18.9 ps, placed, ideal clocks | P1, 4b2c3ba |
-| clk_d2 / clk_d4 / clk_reg setup, func | met | +618.0 / +568.7 / +4100.3 ps, placed | P1, 4b2c3ba |
-| dfe_clk port budget, func | 1.6 ns | +1711.3 ps, placed | P1, 4b2c3ba |
-| setup, shift (10 ns) | met | +5651.1 ps, placed | P1, 4b2c3ba |
-| hold, both modes, SS and FF | met | +8.6 ps at SS with ideal clocks; FF not run | P1, 4b2c3ba |
-| insertion delay | clk_fs 350 ps, divided 420 ps | clk_fs 349.4, clk_d2 353.2, clk_d4 455.6 ps at SS, first tree | C1, P1 database with flow/cts.tcl |
-| skew in each domain and at crossings | 80 ps | clk_d4 80.3 ps; clk_fs to clk_d4 crossings 150.0 ps at SS, first tree | C1, P1 database with flow/cts.tcl |
-| utilization (cells, taps, macros over core) | 53% | 52.99% at floorplan, 52.6% after repair | P1, 4b2c3ba |
-| width to height | 1.6:1 | 187.218 x 116.910 um core, 1.601 | P1, 4b2c3ba |
-| placed instances | about 50,000 | 48,111 standard cells at LAGS 24 before the tree; 57,183 after the first tree and hold repair | P1, 4b2c3ba; C1 |
-| SLVT share | 25% of cells at most | 0.05% (24 cells) | P1, 4b2c3ba |
-| routing layers | M1 to M7 | not routed yet | |
-| static IR drop | 2.5% per rail | not run yet | |
-| output rate (bench workload) | 100% | 100 | signoff bench, 55b85eb |
+| setup, func, SS and FF | met at each clock's period | clk_fs -6.2 ps at SS (one endpoint, capture to lag array), +239.2 ps at TT, +350.6 ps at FF | F2 sign-off |
+| hold, func and shift, SS, TT and FF | met | func +13.7 ps at SS, +0.5 ps at TT, -7.5 ps at FF (9 scan inputs); shift -27.3 / -31.6 / -39.4 ps at SS / TT / FF (register-port fields) | F2 sign-off |
+| setup, shift (10 ns) | met | +3543.2 ps | F2 sign-off |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | 141 pins over the 0.32 ns slew limit at SS (worst 0.411 ns); capacitance and port buffers met | F2 sign-off |
+| insertion delay | clk_fs 350 ps, divided 420 ps | clk_fs 324.5, clk_d2 295.9, clk_d4 370.4 ps at SS; 222.7, 197.8, 246.8 ps at FF | F2, routed, extracted |
+| skew in each domain | 80 ps | clk_fs 63.8, clk_d2 10.9, clk_d4 56.0 ps at SS | F2, routed, extracted |
+| skew at crossings | 80 ps | clk_fs/clk_d2 12.9 ps; clk_fs/clk_d4 106.8 ps at SS (missed), 70.5 ps at FF | F2, routed, extracted |
+| utilization (cells, taps, macros over core) | 53% at floorplan | 52.99% at floorplan; 55.3% after routing | P1; F2 |
+| width to height | 1.6:1 | 187.218 x 116.910 um core, 1.601; die 189.378 x 119.070 um | P1 |
+| instances | about 50,000 (about 52,000 standard cells planned at LAGS 24) | 51,943 standard cells, 5,892 taps, 18 macros | F2 |
+| SLVT share | 25% of cells at most | 678 cells (1.3%) | F2 |
+| routing layers | M1 to M7 | signal and clock nets on M2 to M7, supplies to M7 | F2 |
+| DRC and LVS | clean | DRC: no violation in the 46 of 228 windows that the deck ran on, outside the rules stock blocks break (19,230 markers there, not judged); LVS: pins and ports on their nets (the kit has no device deck) | F2 sign-off |
+| static IR drop | 2.5% per rail | 1.13% (7.1 mV), fed at 20 um points on every M7 strap | F2 sign-off |
+| power (bench workload) | none | 49.1 mW at SS, 36.0 mW of it the macros' stated power | F2 sign-off |
+| output rate (bench workload) | 100% | 100 | F2 sign-off |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches | F2 sign-off |
 
 ## Status
 
-Closed: the specification and interface documents, the reference model, the
-full RTL at LAGS 24, the top-level bench (eight runs, all passing against
-the model's vectors), mutants, the constraints for both modes, and the flow
-through placement with scan stitching, which passes the floorplan check and
-signoff's early run.
+The RTL is frozen (see the specification, RTL freeze). The block has been
+taken to GDS with scan, balanced clock trees, routing on M2 to M7, repair
+on the routed database, fill and the hand-off views, and `signoff run`
+has judged it in both modes at SS, TT and FF (run F2).
 
-The project's own checks also run in CI, each beside a bad input that it
-must reject: a scan shift simulation through all 16 chains of the placed
-netlist, a four-state reset simulation of the RTL in Icarus in which no
-output may be unknown after reset, and the SLVT share and utilization of the
-placed database.
+Open: the repair stage on the routed database (`make eco`), whose detailed
+route stopped in run F2, and with it the setup, hold and slew misses; the
+clk_fs/clk_d4 crossing skew after routing (106.8 ps at SS); and Liberty
+views of the block. `signoff/pending` lists each miss with its figure.
 
-Open: the clock tree meets its targets except on clk_d4 (run C1); detailed
-routing, GDS, extraction and the full sign-off run in both modes at both
-corners, and coverage. The clock tree, route and finishing scripts
-(`make cts route finish clock_table`) have run through global route only. `signoff/pending` lists what a full run is known to miss.
+The project's own checks run in CI on the placement and, under
+`make signoff`, on the final database, each beside a bad input that it must
+reject: a scan shift simulation through all 16 chains, a four-state reset
+simulation of the RTL in Icarus in which no output may be unknown after
+reset, the SLVT share and utilization, and the clock table of insertion
+delay and skew.
 
 ## Use
 
@@ -66,7 +72,7 @@ about 25 minutes on 15 cores.
 | Command | What it does |
 |---|---|
 | `make check` | the CI checks above |
-| `make signoff` | the whole flow to GDS and the hand-off views, `signoff run signoff/outflow_dec.toml`, then the own checks and the clock table on the final database (about 4 hours on 15 cores) |
+| `make signoff` | the whole flow to GDS and the hand-off views, `signoff run signoff/outflow_dec.toml`, then the own checks and the clock table on the final database (about 3 hours on 15 cores, half of it in detailed route) |
 | `make finish` | the flow to the filled, routed database and its GDS |
 | `make clock_table` | insertion delay and skew per clock and at the crossings, at SS and FF, against the targets |
 | `make own_checks` | scan shift, four-state reset and threshold-share checks, each with its bad input |
@@ -74,10 +80,13 @@ about 25 minutes on 15 cores.
 | `make cases` | the bench vectors from the reference model (`model/make_cases.py`) |
 | `make clean` | removes `build/outflow_dec` and `build/signoff` |
 
-The backend stages after placement are `cts`, `hold`, `grt`, `route`, `eco`
-and `finish`, each a database of its own (`4_1_cts` to `6_final`); the
-repair stages on the routed database (`flow/eco.tcl`) mend slew, setup at
-SS and hold at FF in both modes, then route the touched nets once.
+The backend stages after placement are `cts`, `hold`, `grt`, `route` and
+`finish`, each a database of its own (`4_1_cts` to `6_final`). `make eco`
+runs the repair stages on the routed database (`flow/eco.tcl`: slew and
+setup at SS, hold at FF in both modes, then one route of the touched nets).
+It is not ahead of `finish` yet, since its detailed route stopped without a
+message in run F2.
+
 Stages write `build/outflow_dec/` and restart when the content of their
 inputs changes (`flow/stamp.sh`).
 
