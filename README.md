@@ -16,10 +16,11 @@ implemented flat on ASAP7 as `outflow_dec`, with 16 fakeregfile_64x64 and
 
 Figures are from run F2 (commit 3d0eafe, the flow of `make finish` on the
 placement of run P1) and its full sign-off run, at the SS corner with 5% OCV
-unless a row says otherwise. The full sign-off run of run F2 ends in SIGNOFF OPEN. Every check passes
-except the setup, hold and slew items in `signoff/pending`, which the
-repair stage on the routed database mended but could not route in that run.
-The clk_fs/clk_d4 crossing skew after routing is also open.
+unless a row says otherwise. The full sign-off run ends in SIGNOFF OPEN.
+Every check passes except the setup, hold and slew items in
+`signoff/pending`, which the repair stage on the routed database mended but
+could not route in that run. The clk_fs/clk_d4 crossing skew after routing
+is also open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,9 +45,9 @@ The clk_fs/clk_d4 crossing skew after routing is also open.
 ## Status
 
 The RTL is frozen (see the specification, RTL freeze). The block has been
-taken to GDS with scan, balanced clock trees, routing on M2 to M7, repair
-on the routed database, fill and the hand-off views, and `signoff run`
-has judged it in both modes at SS, TT and FF (run F2).
+taken to GDS with scan, balanced clock trees, routing on M2 to M7, fill
+and the hand-off views, and `signoff run` has judged it in both modes at
+SS, TT and FF (run F2).
 
 Open: the repair stage on the routed database (`make eco`), whose detailed
 route stopped in run F2, and with it the setup, hold and slew misses; the
