@@ -43,7 +43,7 @@ $(STAMPS)/global_place: $(SCAN_SWAP_DB) stamps_always
 $(STAMPS)/stitch: $(GLOBAL_PLACE_DB) stamps_always
 	@$(STAMP) $@ $(GLOBAL_PLACE_DB) $(FUNC_SDC) flow/common.tcl flow/scan_stitch.tcl $(FLOW_SETUP)
 $(STAMPS)/repair: $(STITCH_DB) stamps_always
-	@$(STAMP) $@ $(STITCH_DB) $(FUNC_SDC) flow/common.tcl flow/repair.tcl $(FLOW_SETUP)
+	@$(STAMP) $@ $(STITCH_DB) $(FUNC_SDC) flow/common.tcl flow/repair.tcl $(FLOW_SETUP) flow/estimate.tcl
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	@mkdir -p $(BUILD_DIR)/logs

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/common.tcl
+source flow/estimate.tcl
 source flow/backend_setup.tcl
 source flow/corners.tcl
 
@@ -10,8 +11,7 @@ read_corners $hold_corners
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $wire_rc_clock_layer
+set_estimate_rc
 dont_use_cells $repair_dont_use
 estimate_parasitics -placement
 

@@ -1,13 +1,13 @@
 source flow/setup.tcl
 source flow/common.tcl
+source flow/estimate.tcl
 
 read_stage 3_2_scan_stitch
 read_libraries SS
 set block [ord::get_db_block]
 tee -variable sdc_log -quiet [list read_sdc $func_sdc]
 check_constraints $sdc_log
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $wire_rc_clock_layer
+set_estimate_rc
 dont_use_cells $repair_dont_use
 estimate_parasitics -placement
 report_clock_slack $report_dir/3_3_before_repair_slack.txt

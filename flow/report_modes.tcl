@@ -1,13 +1,13 @@
 # setup and hold per clock on the placed database, in one mode (MODE = func or shift), slow corner
 source flow/setup.tcl
 source flow/common.tcl
+source flow/estimate.tcl
 
 set mode $::env(MODE)
 read_stage 3_3_place
 read_libraries SS
 read_sdc $root_dir/constraints/$mode.sdc
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $wire_rc_clock_layer
+set_estimate_rc
 estimate_parasitics -placement
 
 set out [open $report_dir/3_3_place_${mode}_timing.txt w]

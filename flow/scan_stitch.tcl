@@ -4,6 +4,59 @@ source flow/common.tcl
 read_stage 3_1_global_place
 set block [ord::get_db_block]
 
+# lag group copies
+# global placement left some sample and dither copies beside their source, up to 80 um from the lag
+# units that they feed (run F2), which is what the copies are there to avoid, so each copy and the
+# inverters or buffers right behind it are moved to the centre of its loads
+proc copy_fanout {net} {
+  set cells {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] in {SI SE}} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lassign [copy_fanout [$output getNet]] more_cells more_loads
+      lappend cells $inst {*}$more_cells
+      lappend loads {*}$more_loads
+    } else {
+      lappend loads $inst
+    }
+  }
+  return [list $cells $loads]
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match {u_capture_*g_group*_copy*} [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm QN]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  lassign [copy_fanout [$output getNet]] cells loads
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [$load getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  foreach cell [concat $inst $cells] {
+    $cell setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  }
+  incr moved
+}
+puts "lag group copies moved to their loads: $moved"
+if {$moved == 0} {
+  fail "no lag group copy found"
+}
+
 # flops of each clock tree
 set total 0
 foreach {clock kind root} $clock_roots {
