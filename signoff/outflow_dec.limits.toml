@@ -109,3 +109,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_output_rate_pct"
 min = 100
+
+# outline at RTL freeze: 53% utilization at 1.6:1 (core 187.218 x 116.910 um, die 189.378 x 119.070 um)
+[[goal]]
+figure = "die_area_um2"
+max = 22550
