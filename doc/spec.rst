@@ -617,8 +617,17 @@ clk_fs enters at the northeast corner and runs on a trunk of two SLVT
 BUFx16f buffers to a root near the block center. The divider and the bypass
 muxes sit at the root in SLVT, so the clk_fs tree and the divided trees
 start from one point. The clk_fs registers hang on a root buffer of their
-own beside the divider. Clock nets are routed on M4 to M7 with the default
-rule.
+own beside the divider.
+
+Clock nets are routed on M5 and M6 only. The tree is built and balanced
+with the mean resistance and capacitance of those two layers, so the routed
+tree keeps the balance of the estimated one. The trunk from the pin, the
+root net and the divider's outputs are routed with double spacing, and the
+tree builder gives its upper levels a rule of its own of the same kind. The
+leaf nets keep the default rule. The first plan put the trunk and the first
+two levels on M6 and M7 at double width and spacing. One layer pair for
+every clock net was chosen instead, since a wire estimate per net is not
+available to the tree builder.
 
 .. list-table::
    :header-rows: 1
@@ -639,15 +648,27 @@ rule.
      - 80 ps
      - no clk_fs crossing register earlier than the divided latency
        less 60 ps
+   * - skew between clk_d2 and clk_d4 at the half-band crossing registers
+     - 80 ps
+     - 80 ps
 
 The divider and mux add about 100 ps at SS before the divided trees begin,
 more than the 70 ps between the two insertion limits. The divided trees
 therefore use SLVT buffers and clock gates, and the clk_fs registers at
 crossings are balanced late. After the tree is built, each clk_fs crossing
 register that lies more than 8 ps before the latest divided crossing
-register less 70 ps gets a delay buffer on its leaf (BUFx2, or BUFx4f in
+register less 65 ps gets a delay buffer on its leaf (BUFx2, or BUFx4f in
 SLVT for the last 16 to 18 ps), as long as it stays within the clk_fs
-limit.
+limit. The same step runs again in the repair stage on the routed
+database, judged on extracted parasitics.
+
+A crossing register is one whose data inputs are driven, through logic
+alone, by a register of the other clock, or one that drives such a
+register. The sets are traced through the netlist, since a search of the
+worst timing paths missed a group of snapshot registers whose slack ranked
+low (run F2). The clk_d2/clk_d4 half-band crossing is held to the same
+80 ps as the clk_fs crossings, because its hold margin rests on the same
+skew.
 
 Clock gates with more than 16 registers, and clk_fs gates whose registers
 spread more than 40 um, are split by location before the tree, so that each

@@ -2,6 +2,9 @@
 CTS_DB := $(BUILD_DIR)/4_1_cts.odb
 HOLD_DB := $(BUILD_DIR)/4_2_hold.odb
 GRT_DB := $(BUILD_DIR)/5_1_grt.odb
+GRT_HOLD_DB := $(BUILD_DIR)/5_1_grt_hold_FF.odb
+GRT_SHIFT_FF_DB := $(BUILD_DIR)/5_1_grt_shift_FF.odb
+GRT_SHIFT_SS_DB := $(BUILD_DIR)/5_1_grt_shift_SS.odb
 ROUTE_DB := $(BUILD_DIR)/5_2_route.odb
 ECO_SETUP_DB := $(BUILD_DIR)/5_3_eco_setup.odb
 ECO_HOLD_DB := $(BUILD_DIR)/5_4_eco_hold.odb
@@ -11,24 +14,22 @@ FINAL_DB := $(BUILD_DIR)/6_final.odb
 FINAL_GDS := $(BUILD_DIR)/6_final.gds
 FINAL_DEF := $(BUILD_DIR)/6_final.def
 FINAL_NETLIST := $(BUILD_DIR)/6_final.v
-FINAL_LEF := $(BUILD_DIR)/6_final.lef
-FINAL_SPEF := $(BUILD_DIR)/6_final.spef
-CLOCK_TABLE := $(BUILD_DIR)/reports/clock_table.txt
-BACKEND_SETUP := $(FLOW_SETUP) flow/common.tcl flow/backend_setup.tcl flow/corners.tcl
+BACKEND_SETUP := $(FLOW_SETUP) flow/common.tcl flow/backend_setup.tcl flow/corners.tcl flow/estimate.tcl
+ROUTE_SETUP := $(BACKEND_SETUP) flow/route_setup.tcl
 
 # eight threads (flow/backend_setup.tcl); BACKEND_CPUS (for example 8-13) pins them
 BACKEND_CPUS ?=
 BACKEND_OPENROAD ?= $(if $(BACKEND_CPUS),taskset -c $(BACKEND_CPUS) )openroad -no_init -no_splash -exit
 
-.PHONY: cts hold grt route eco finish views signoff_views clock_table clock_table_bad
+.PHONY: cts hold grt grt_hold route eco finish signoff_views
 
 cts: $(CTS_DB)
 hold: $(HOLD_DB)
 grt: $(GRT_DB)
+grt_hold: $(GRT_SHIFT_SS_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
 finish: $(FINAL_DB) $(FINAL_GDS)
-views: $(FINAL_LEF) $(FINAL_SPEF)
 signoff_views: $(FINAL_DB) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
 
 $(STAMPS)/cts: $(PLACE_DB) stamps_always
@@ -36,17 +37,23 @@ $(STAMPS)/cts: $(PLACE_DB) stamps_always
 $(STAMPS)/hold: $(CTS_DB) stamps_always
 	@$(STAMP) $@ $(CTS_DB) $(FUNC_SDC) flow/hold.tcl $(BACKEND_SETUP)
 $(STAMPS)/grt: $(HOLD_DB) stamps_always
-	@$(STAMP) $@ $(HOLD_DB) $(FUNC_SDC) flow/route.tcl $(BACKEND_SETUP)
-$(STAMPS)/drt: $(GRT_DB) stamps_always
-	@$(STAMP) $@ $(GRT_DB) flow/drt.tcl $(BACKEND_SETUP)
+	@$(STAMP) $@ $(HOLD_DB) $(FUNC_SDC) flow/route.tcl $(ROUTE_SETUP)
+$(STAMPS)/grt_hold_FF: $(GRT_DB) stamps_always
+	@$(STAMP) $@ $(GRT_DB) $(FUNC_SDC) flow/grt_hold.tcl $(ROUTE_SETUP)
+$(STAMPS)/grt_shift_FF: $(GRT_HOLD_DB) stamps_always
+	@$(STAMP) $@ $(GRT_HOLD_DB) $(SHIFT_SDC) flow/grt_hold.tcl $(ROUTE_SETUP)
+$(STAMPS)/grt_shift_SS: $(GRT_SHIFT_FF_DB) stamps_always
+	@$(STAMP) $@ $(GRT_SHIFT_FF_DB) $(SHIFT_SDC) flow/grt_hold.tcl $(ROUTE_SETUP)
+$(STAMPS)/drt: $(GRT_SHIFT_SS_DB) stamps_always
+	@$(STAMP) $@ $(GRT_SHIFT_SS_DB) flow/drt.tcl $(ROUTE_SETUP)
 $(STAMPS)/eco_setup: $(ROUTE_DB) stamps_always
-	@$(STAMP) $@ $(ROUTE_DB) $(FUNC_SDC) flow/eco.tcl $(BACKEND_SETUP)
+	@$(STAMP) $@ $(ROUTE_DB) $(FUNC_SDC) flow/eco.tcl $(ROUTE_SETUP)
 $(STAMPS)/eco_hold: $(ECO_SETUP_DB) stamps_always
-	@$(STAMP) $@ $(ECO_SETUP_DB) $(FUNC_SDC) flow/eco.tcl $(BACKEND_SETUP)
+	@$(STAMP) $@ $(ECO_SETUP_DB) $(FUNC_SDC) flow/eco.tcl $(ROUTE_SETUP)
 $(STAMPS)/eco_shift: $(ECO_HOLD_DB) stamps_always
-	@$(STAMP) $@ $(ECO_HOLD_DB) $(SHIFT_SDC) flow/eco.tcl $(BACKEND_SETUP)
-$(STAMPS)/finish: $(ROUTE_DB) stamps_always
-	@$(STAMP) $@ $(ROUTE_DB) flow/finish.tcl flow/stream_gds.py $(BACKEND_SETUP)
+	@$(STAMP) $@ $(ECO_HOLD_DB) $(SHIFT_SDC) flow/eco.tcl $(ROUTE_SETUP)
+$(STAMPS)/finish: $(ECO_DB) stamps_always
+	@$(STAMP) $@ $(ECO_DB) flow/finish.tcl flow/stream_gds.py $(ROUTE_SETUP)
 
 $(CTS_DB): $(STAMPS)/cts
 	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/4_1_cts.log flow/cts.tcl
@@ -57,12 +64,24 @@ $(HOLD_DB): $(STAMPS)/hold
 $(GRT_DB): $(STAMPS)/grt
 	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_1_grt.log flow/route.tcl
 
+# hold at FF in func mode, then in shift mode at FF and SS, each on a global route of its own
+$(GRT_HOLD_DB): $(STAMPS)/grt_hold_FF
+	HOLD_CORNER=FF HOLD_MODE=func HOLD_SDC=$(FUNC_SDC) HOLD_INPUT=5_1_grt HOLD_OUTPUT=5_1_grt_hold_FF \
+	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_1_grt_hold_FF.log flow/grt_hold.tcl
+
+$(GRT_SHIFT_FF_DB): $(STAMPS)/grt_shift_FF
+	HOLD_CORNER=FF HOLD_MODE=shift HOLD_SDC=$(SHIFT_SDC) HOLD_INPUT=5_1_grt_hold_FF HOLD_OUTPUT=5_1_grt_shift_FF \
+	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_1_grt_shift_FF.log flow/grt_hold.tcl
+
+$(GRT_SHIFT_SS_DB): $(STAMPS)/grt_shift_SS
+	HOLD_CORNER=SS HOLD_MODE=shift HOLD_SDC=$(SHIFT_SDC) HOLD_INPUT=5_1_grt_shift_FF HOLD_OUTPUT=5_1_grt_shift_SS \
+	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_1_grt_shift_SS.log flow/grt_hold.tcl
+
 $(ROUTE_DB): $(STAMPS)/drt
 	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_2_route.log flow/drt.tcl
 
-# repair on the routed database: design rules and setup at SS, hold at FF in both modes, then one
-# incremental route of every touched net; not yet ahead of finish, since its detailed route stopped
-# without a message in run F2
+# repair of what remains on the routed database: crossings, design rules and setup at SS, hold at FF in
+# both modes, then one incremental route of every touched net and of the nets beside new or moved cells
 $(ECO_SETUP_DB): $(STAMPS)/eco_setup
 	ECO_CORNER=SS ECO_REPAIR=setup ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco_setup \
 	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco_setup.log flow/eco.tcl
@@ -77,25 +96,3 @@ $(ECO_DB): $(STAMPS)/eco_shift
 
 $(FINAL_DB) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMPS)/finish
 	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/6_finish.log flow/finish.tcl
-
-$(FINAL_LEF) $(FINAL_SPEF) &: $(FINAL_DB)
-	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/6_views.log flow/views.tcl
-
-# insertion delay and skew per clock and crossing, one session per corner since the divided clocks mix corners
-clock_table: $(FINAL_DB)
-	@status=0; \
-	for corner in SS FF; do \
-	  CORNER=$$corner $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/clock_table_$$corner.log flow/clock_table.tcl || status=1; \
-	done; \
-	cat $(BUILD_DIR)/reports/clock_table_SS.txt $(BUILD_DIR)/reports/clock_table_FF.txt > $(CLOCK_TABLE); \
-	cat $(CLOCK_TABLE); \
-	exit $$status
-
-# the table must reject targets tightened tenfold
-clock_table_bad: $(FINAL_DB)
-	@if CORNER=SS TARGET_SCALE=0.1 $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/clock_table_bad.log flow/clock_table.tcl \
-	    > /dev/null; then \
-	  echo "clock table accepted targets scaled by 0.1"; exit 1; \
-	else \
-	  echo "clock table rejected targets scaled by 0.1, as it must"; \
-	fi

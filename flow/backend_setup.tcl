@@ -34,9 +34,6 @@ set setup_corners {SS}
 set hold_corners {FF}
 set hold_margin 10
 set cts_setup_margin 10
-set grt_setup_margin 5
-set eco_setup_margin 3
-set eco_hold_margin 5
 # clock gates with more registers, and clk_fs gates with registers spread wider (um, half perimeter),
 # are split by location
 set clock_gate_max_sinks 16
@@ -50,7 +47,7 @@ set target_skew 80
 # clk_fs registers at crossings are delayed to within 70 ps of the latest divided register there, by a
 # coarse buffer (21 to 26 ps at SS) where they lack 30 ps or more, else by a fine one (16 to 18 ps) where
 # they lack 8 ps or more and stay within the clk_fs limit
-set crossing_skew_goal 70
+set crossing_skew_goal 65
 set skew_limit_margin 1
 set skew_coarse_buffer BUFx2_ASAP7_75t_L
 set skew_coarse_need 30
@@ -59,23 +56,3 @@ set skew_fine_need 8
 set skew_fine_delay 18
 set skew_passes 8
 set working_crossing_lead 60
-
-# routing
-set min_routing_layer M2
-set max_routing_layer M7
-set min_clock_routing_layer M4
-# run C1 overflowed on M4 and M6 at the bank channel mouths while M5 to M7 were a quarter used at most,
-# so the upper layers keep less in reserve; M2 and M3 keep more, since the first detailed route of run F1
-# left 13,068 violations, most of them end-of-line and short markers on M2
-set layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
-set route_threads $backend_threads
-set congestion_iterations 10
-# a gap takes fill of its neighbours' threshold implant, so every flavour in use has its own
-set fill_cells {
-  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
-}
-
-# stream out
-set gds_files [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
-set layer_map $platform_dir/KLayout/asap7.lyt

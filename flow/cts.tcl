@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/common.tcl
+source flow/estimate.tcl
 source flow/backend_setup.tcl
 source flow/corners.tcl
 
@@ -46,8 +47,7 @@ puts "divider and muxes: [llength $divider] cells"
 
 read_corners $setup_corners
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $wire_rc_clock_layer
+set_estimate_rc
 dont_use_cells $repair_dont_use
 
 # clock root at the core centre, between the coefficient RAMs
@@ -291,103 +291,7 @@ report_clock_latency -clocks [all_clocks] > $report_dir/4_1_cts_latency_pre_repa
 
 # clk_fs registers at crossings are delayed toward the divided clocks' latency at their own crossing
 # registers, as far as the clk_fs insertion limit allows, so that both sides meet the crossing skew
-proc clock_latency {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set edge [::clock_arrival::active_edge $vertex]
-  if {$edge eq ""} {
-    return ""
-  }
-  set arrivals [::clock_arrival::at_vertex $vertex $edge]
-  return [expr {1e12 * [lindex [dict values [lindex [dict values $arrivals] 0]] 0]}]
-}
-
-proc crossing_clock_pins {from to} {
-  set pins {}
-  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
-      -group_path_count 100000 -endpoint_path_count 4 -unique_paths_to_endpoint] {
-    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq ""} {
-        continue
-      }
-      foreach clock_pin [get_pins -quiet -of_objects $cell] {
-        if {[get_property $clock_pin is_register_clock]} {
-          lappend pins [get_full_name $clock_pin]
-        }
-      }
-    }
-  }
-  return [lsort -unique $pins]
-}
-
-sta::worst_slack_cmd max
-set fs_goal [dict create]
-foreach divided {clk_d2 clk_d4} {
-  set divided_pins {}
-  set fs_pins {}
-  foreach pin [concat [crossing_clock_pins clk_fs $divided] [crossing_clock_pins $divided clk_fs]] {
-    set clocks [get_property [get_pins $pin] clocks]
-    if {[lsearch -exact [lmap clock $clocks {get_name $clock}] clk_fs] >= 0} {
-      lappend fs_pins $pin
-    } else {
-      lappend divided_pins $pin
-    }
-  }
-  set latest 0
-  foreach pin $divided_pins {
-    set latency [clock_latency [get_pins $pin]]
-    if {$latency ne "" && $latency > $latest} {
-      set latest $latency
-    }
-  }
-  set goal [expr {min($latest - $crossing_skew_goal, $target_latency(clk_fs) - $skew_limit_margin)}]
-  puts [format "%s crossings: %d clk_fs and %d %s registers, latest %s at %.1f ps, clk_fs goal %.1f ps" \
-    $divided [llength $fs_pins] [llength $divided_pins] $divided $divided $latest $goal]
-  foreach pin $fs_pins {
-    if {![dict exists $fs_goal $pin] || [dict get $fs_goal $pin] < $goal} {
-      dict set fs_goal $pin $goal
-    }
-  }
-}
-
-set fs_limit [expr {$target_latency(clk_fs) - $skew_limit_margin}]
-set skew_buffers 0
-for {set pass 0} {$pass < $skew_passes} {incr pass} {
-  set short [dict create]
-  dict for {pin goal} $fs_goal {
-    set latency [clock_latency [get_pins $pin]]
-    if {$latency eq ""} {
-      continue
-    }
-    set need [expr {$goal - $latency}]
-    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-    if {$need >= $skew_coarse_need} {
-      dict lappend short [list $net $skew_coarse_buffer] $pin
-    } elseif {$need >= $skew_fine_need && $latency + $skew_fine_delay <= $fs_limit} {
-      dict lappend short [list $net $skew_fine_buffer] $pin
-    }
-  }
-  if {[dict size $short] == 0} {
-    break
-  }
-  dict for {key pins} $short {
-    lassign $key net cell
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getBBox]
-      set x [expr {$x + [$box xMin] / double($dbu)}]
-      set y [expr {$y + [$box yMin] / double($dbu)}]
-    }
-    insert_buffer -buffer_cell $cell -net $net -load_pins [get_pins $pins] \
-      -location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]] \
-      -buffer_name clk_fs_skew_$skew_buffers -net_name clk_fs_skew_$skew_buffers
-    incr skew_buffers
-  }
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  puts "crossing skew pass $pass: [dict size $short] buffers"
-}
+set skew_buffers [balance_crossings clk_fs_skew {estimate_parasitics -placement}]
 puts "clk_fs crossing delay buffers: $skew_buffers"
 detailed_placement
 estimate_parasitics -placement

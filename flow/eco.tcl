@@ -1,6 +1,8 @@
 source flow/setup.tcl
 source flow/common.tcl
+source flow/estimate.tcl
 source flow/backend_setup.tcl
+source flow/route_setup.tcl
 source flow/corners.tcl
 
 # repair on the routed database with extracted parasitics, one corner and mode a session; the last
@@ -16,9 +18,9 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+set_estimate_rc
 dont_use_cells $repair_dont_use
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
 extract_for_timing ${output}_in
 
 proc net_signature {net} {
@@ -39,16 +41,33 @@ foreach net [$block getNets] {
 report_clock_slack $report_dir/${output}_before.txt
 report_worst_slack -min
 
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+}
+
 if {$route} {
   global_route -start_incremental
 }
 switch $repair {
   setup {
+    # the crossings judged again on extracted parasitics; new leaf nets have none until routed, and
+    # their buffers sit beside their registers
+    set skew_buffers [balance_crossings clk_fs_eco_skew {}]
+    puts "clk_fs crossing delay buffers on extraction: $skew_buffers"
     repair_design -max_utilization $max_utilization
     repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
   }
   hold {
+    # sign-off checks the scan inputs in func mode too
+    set free [expr {$sdc eq $func_sdc}]
+    if {$free} {
+      unset_case_analysis [get_ports scan_en]
+    }
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+    if {$free} {
+      set_case_analysis 0 [get_ports scan_en]
+    }
   }
 }
 detailed_placement
@@ -72,6 +91,44 @@ foreach net [$block getNets] {
 }
 puts "nets changed in this session: $changed"
 
+# an ECO route stopped on untouched nets whose pins lost their access points beside new or moved cells
+# (DRT-1231), so the nets of every cell next to one are routed again too
+set halo [expr {2 * [$block getDbUnitsPerMicron]}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set row_height [expr {[$box yMax] - [$box yMin]}]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    foreach entry [dict get $rows $y] {
+      lassign $entry x_min x_max neighbour
+      if {$x_max < [$box xMin] - $halo || $x_min > [$box xMax] + $halo} {
+        continue
+      }
+      foreach iterm [$neighbour getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+          continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr neighbour_nets
+      }
+    }
+  }
+}
+puts "nets beside new or moved cells taken up: $neighbour_nets"
+
 # nets left without wires, here or by an earlier session, are routed again; an input pin is
 # reconnected so that the incremental global route takes the net as changed
 if {$route} {
@@ -90,8 +147,12 @@ if {$route} {
     incr unrouted
   }
   puts "nets to route: $unrouted"
-  global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion.rpt
-  detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1
+  # an incremental route from stored guides counts overflow that a fresh route of the same block has
+  # not (596 against none in run G1, M4 and M6), so it is allowed here and the detailed route judges
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${output}_congestion.rpt
+  if {$unrouted > 0} {
+    detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1
+  }
 }
 report_design_area
 

@@ -1,8 +1,9 @@
 source flow/setup.tcl
 source flow/common.tcl
 source flow/backend_setup.tcl
+source flow/route_setup.tcl
 
-read_stage 5_2_route
+read_stage 5_5_eco
 set block [ord::get_db_block]
 
 # every row filled, supplies of the fill joined to the grid
