@@ -3,6 +3,8 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/views.mk
+include flow/clock_table.mk
 include tests/checks.mk
 
 .PHONY: check function early signoff cases clean

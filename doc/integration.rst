@@ -1,244 +1,669 @@
-==============================
+=============================
 Outflow-DEC Integration Notes
-==============================
+=============================
 
-Outflow-DEC is delivered as one hardened block, ``outflow_dec``, for each of
-the four receive chains of the transceiver. It sits between the modulator
-(west) and the DFE (east), and takes its register port, tuning state, clocks,
-resets and scan from the north. Its function, floorplan and clocking are
-given in Outflow-DEC Specification, and its ports and registers in
-Outflow-DEC Interface.
+``outflow_dec`` is the hardened digital back end of one I/Q sigma-delta
+receive ADC. The transceiver carries four identical copies, one per receive
+chain. Each copy sits between the modulator on its west edge and the DFE on
+its east edge, and takes its register port, tuning state, clocks, resets and
+scan from the north. The function and floorplan are given in Outflow-DEC
+Specification, and the behaviour at the ports and registers in Outflow-DEC
+Interface. Figures measured on the block are collected in
+`Measured figures`_, each with the run that made it.
+
+
+Block outline
+=============
+
+The origin is the lower left corner of the die. The outline was fixed at RTL
+freeze (Outflow-DEC Specification, section RTL freeze) and is the same in
+all runs since.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+   * - die
+     - 0, 0
+     - 189.378, 119.070
+     - 189.378 x 119.070 (22,549 um2)
+   * - core
+     - 1.080, 1.080
+     - 188.298, 117.990
+     - 187.218 x 116.910
+
+Standard cells and the 18 macros lie in the core. The 1.08 um margin
+between core and die edge holds no cells.
+
+
+Pins
+====
+
+The 296 signal pins lie on the die edge and are 0.024 um wide. Each group is
+placed within the span in the table, and the abstract LEF gives the exact
+position and layer of each pin. The south edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 25 15
+
+   * - Edge
+     - Ports
+     - Span along the edge (um)
+     - Layers
+   * - west
+     - ``mod_i_sample``, ``mod_i_dither``, ``mod_i_loop``
+     - y 61.92 to 116.69
+     - M4, M6
+   * - west
+     - ``mod_d4_phase``
+     - y 57.15 to 61.92
+     - M4, M6
+   * - west
+     - ``mod_q_sample``, ``mod_q_dither``, ``mod_q_loop``
+     - y 2.38 to 57.15
+     - M4, M6
+   * - east
+     - ``dfe_i``
+     - y 65.49 to 113.12
+     - M4, M6
+   * - east
+     - ``dfe_clk``, ``dfe_valid``
+     - y 53.58 to 65.49
+     - M4, M6
+   * - east
+     - ``dfe_q``
+     - y 5.95 to 53.58
+     - M4, M6
+   * - north
+     - ``clk_reg``, ``rst_fs_n``, ``rst_reg_n``, ``reg_*``,
+       ``tune_state``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - x 9.47 to 170.44
+     - M5, M7
+   * - north
+     - ``clk_fs``, 0.5 um deep
+     - about 2 um west of the northeast corner
+     - M5
+
+The supply pins ``VDD`` and ``VSS`` are the M7 straps of the block (see
+`Power grid`_).
+
+
+Layers and obstructions
+=======================
+
+Signal and clock nets are routed on M2 to M7 inside the block, and the
+supply grid reaches up to M7. Nothing in the block uses M8 or M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Inside the block
+     - Top level over the block
+   * - M1
+     - cell pins, supply rails
+     - none
+   * - M2
+     - supply rails, routing
+     - none
+   * - M3, M4
+     - routing, macro pins and side pins on M4
+     - none
+   * - M5, M6
+     - routing, supply straps, macro grid on M5, north pins on M5, side
+       pins on M6
+     - none
+   * - M7
+     - routing, supply straps that are the supply pins, north pins
+     - vias onto the supply straps
+   * - M8, M9
+     - unused
+     - routing and supply straps
+
+The abstract LEF obstructs M1 to M7 and the threshold-voltage implant layers
+over the whole die. The top therefore crosses the block on M8 and M9 and
+reaches each signal pin from outside the die on the layer of that pin.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - func
+     - shift
+     - Setup / hold uncertainty (ps)
+   * - clk_fs
+     - port ``clk_fs``
+     - 1105.92 MHz (0.904225 ns)
+     - 100 MHz (10 ns), clocks all flops
+     - 27 / 8
+   * - clk_reg
+     - port ``clk_reg``, asynchronous to clk_fs
+     - 122.88 MHz (8.13802 ns)
+     - unused
+     - 200 / 8
+   * - clk_d2
+     - divider, bypass mux output
+     - 552.96 MHz, clk_fs / 2
+     - bypassed
+     - 45 / 8
+   * - clk_d4
+     - divider, bypass mux output
+     - 276.48 MHz, clk_fs / 4
+     - bypassed
+     - 90 / 8
+   * - dfe_clk
+     - clk_d4 forwarded to port ``dfe_clk``
+     - 276.48 MHz
+     - the shift clock
+     - 90 / 8 (27 / 8 in shift)
+
+clk_d2 and clk_d4 are made inside the block by a two-bit divider on clk_fs
+at the clock root, and each rising edge of clk_d4 coincides with a rising
+edge of clk_d2 and of clk_fs. The top sees clk_d4 only as ``dfe_clk`` and
+as the strobe ``mod_d4_phase``. The constraints derate all delays by 5%
+(early 0.95, late 1.05) and the two macro types by 10%.
+
+Forwarded clock
+---------------
+
+``dfe_clk`` is taken from the clk_d4 tree through one clock buffer, at the
+latency of the DFE output registers, so the clock and its data leave the
+block together. The SDC defines it as a generated clock on the ``dfe_clk``
+port, and the DFE outputs are timed against that pin rather than against
+clk_d4 inside. The block guarantees that ``dfe_i``, ``dfe_q`` and
+``dfe_valid`` settle at their pins at least 1.6 ns before the next rising
+edge of ``dfe_clk`` at its pin, and that they do not change before the
+launching edge has reached that pin. At the DFE, the data route less the
+``dfe_clk`` route plus the setup time of its registers must fit in 1.6 ns,
+and the data route less the ``dfe_clk`` route must cover their hold time.
+Routing ``dfe_clk`` and the data to the DFE with matched delay meets both.
+
+At the start of each sample reset the divided clocks are held low for four
+clk_fs cycles. A high phase of ``dfe_clk`` can be cut short there, but no two
+rising edges come closer than four clk_fs cycles, and the clock keeps
+running for the rest of the reset. In shift mode ``dfe_clk`` carries the
+shift clock, so the DFE and the gain controller must ignore the block while
+``test_mode`` is 1.
+
+Insertion delay
+---------------
+
+The targets at SS are 350 ps for clk_fs and 420 ps for the divided clocks,
+counted from the ``clk_fs`` port through the divider. The measured latency of
+each clock at SS and FF, of ``dfe_clk`` at its port against the clk_d4
+registers that launch the DFE data, and the skew at each crossing are given
+in Outflow-DEC Clock Table, which ``make clock_table`` writes for the run it
+names.
+
+The port budgets count from the clock edge at the port registers of the
+block, not at the clock pin. The clk_fs registers of the modulator must
+therefore be clocked at the top-level latency to the ``clk_fs`` pin plus the
+clk_fs insertion delay of the block. An earlier or later modulator clock
+moves time between the sample inputs and the dither outputs one for one.
+The same holds for the register bus against the clk_reg latency. The
+Liberty views carry no clock tree path for clk_fs and no latency for
+``dfe_clk`` (see `Hand-off views`_), so the top-level clock tree and timing
+must take both from the Clock Table.
+
+
+Port budgets
+============
+
+An input budget is the delay outside the block from the clock edge to the
+input pin, and an output budget the delay outside the block from the output
+pin to the next clock edge. Minimum delays are 0 ns on all clocked ports.
+Inputs are assumed to be driven by BUFx2_ASAP7_75t_R and the clock ports by
+BUFx4_ASAP7_75t_R, and each output drives 10 fF. In shift mode the budgets
+count from clk_fs at 10 ns, except at the DFE outputs, which keep counting
+from ``dfe_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 16 12 12
+
+   * - Interface
+     - Ports
+     - Dir
+     - Clock (func)
+     - func (ns)
+     - shift (ns)
+   * - modulator samples
+     - ``mod_i_sample``, ``mod_q_sample``
+     - in
+     - clk_fs
+     - 0.35
+     - 4.0
+   * - dither and strobe
+     - ``mod_i_dither``, ``mod_q_dither``, ``mod_d4_phase``
+     - out
+     - clk_fs
+     - 0.36
+     - 4.0
+   * - loop codes
+     - ``mod_i_loop``, ``mod_q_loop``
+     - out
+     - clk_d4
+     - 1.6
+     - 4.0
+   * - DFE outputs
+     - ``dfe_i``, ``dfe_q``, ``dfe_valid``
+     - out
+     - ``dfe_clk`` at its pin
+     - 1.6
+     - 4.0
+   * - tuning state
+     - ``tune_state``
+     - in
+     - clk_d4
+     - 1.8
+     - 4.0
+   * - register requests
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - clk_reg
+     - 3.6
+     - 4.0
+   * - register responses
+     - ``reg_ack``, ``reg_rdata``
+     - out
+     - clk_reg
+     - 3.6
+     - 4.0
+   * - scan, chains 0 to 9
+     - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - in, out
+     - clk_fs
+     - 0.362
+     - 4.0
+   * - scan, chain 10
+     - ``scan_in[10]``, ``scan_out[10]``
+     - in, out
+     - clk_d2
+     - 0.723
+     - 4.0
+   * - scan, chains 11 to 14
+     - ``scan_in[14:11]``, ``scan_out[14:11]``
+     - in, out
+     - clk_d4
+     - 1.447
+     - 4.0
+   * - scan, chain 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - in, out
+     - clk_reg
+     - 3.255
+     - 4.0
+   * - resets
+     - ``rst_fs_n``, ``rst_reg_n``
+     - in
+     - asynchronous
+     - 3.617 to the first synchronizer stage
+     - 3.617
+   * - test controls
+     - ``test_mode``, ``scan_en``
+     - in
+     - static
+     - held at 0
+     - held at 1
+
+A scan port budget is 40% of the period of its chain's clock. The reset
+bound is one clk_d4 period from the pin to the first synchronizer stage,
+with clock latency ignored and no hold check.
+
+The loop codes change only on clk_d4 rising edges. The modulator runs on
+clk_fs and must capture them in a register enabled by ``mod_d4_phase``,
+which is high in the clk_fs cycles that end on a clk_d4 rising edge. The
+path from the loop-code pins to that register can then take a multicycle of
+4 for setup and 3 for hold on clk_fs. ``mod_d4_phase`` must be used only as
+an enable, because it is held low with the divided clocks at the start of a
+sample reset.
+
+The gain controller is clocked from ``dfe_clk`` and drives ``tune_state``.
+Its 1.8 ns count from the clk_d4 edge at the ``tune_state`` registers of
+the block, so the path from the ``dfe_clk`` pin through the gain controller
+back to the ``tune_state`` pins has 1.8 ns less any lag of the ``dfe_clk``
+pin behind those registers.
+
+
+Resets
+======
+
+``rst_fs_n`` resets the sample domains (clk_fs, clk_d2, clk_d4) and
+``rst_reg_n`` the register handshake. Both pins are asynchronous and active
+low. Each is synchronized by two flops in its own domain and used as a
+synchronous reset inside, so ``clk_fs`` must run while ``rst_fs_n`` is low
+and ``clk_reg`` while ``rst_reg_n`` is low. Each reset must stay low for at
+least two cycles of its clock. At power-up:
+
+1. Start ``clk_fs`` and ``clk_reg`` and pull both resets low.
+2. Release both, in either order. The sample domains leave reset at edge R,
+   the first clk_d4 rising edge from the fourth clk_fs edge after
+   ``rst_fs_n`` rises, and no earlier than the 40th clk_fs edge after it
+   fell. The register port takes a request from the eighth clk_reg edge
+   after ``rst_reg_n`` rises, and an access to the sample domains waits
+   for R.
+3. Firmware writes the coefficient sets of the states it will use and then
+   sets ``retune_enable``. The coefficient RAMs and the estimator banks are
+   not initialized at power-up. Until the first load the loop codes are
+   0x80 each and the post-filter passes the samples through.
+4. ``dfe_valid`` rises with output 12 after R and then stays high.
+
+Either reset may also be applied alone. The edge-exact behaviour at each
+port is given in Outflow-DEC Interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Part
+     - ``rst_fs_n`` alone
+     - ``rst_reg_n`` alone
+   * - sample path, dither outputs
+     - cleared, dither 0 until R + 1, sample pins ignored until R
+     - runs on
+   * - divided clocks, ``dfe_clk``, ``mod_d4_phase``
+     - keep running, except for the four-cycle low hold at the start
+     - no effect
+   * - loop codes and taps
+     - back to 0x80 each and to the reset taps until the first load
+     - no effect
+   * - ``dfe_i``, ``dfe_q``, ``dfe_valid``
+     - 0 and low until output 12 after R
+     - no effect
+   * - control and status registers
+     - reset values, state in force invalid
+     - no effect
+   * - coefficient RAMs, estimator banks
+     - keep their contents
+     - keep their contents
+   * - register port
+     - No access is performed or acknowledged until R. A request still
+       held at R is performed from the start.
+     - ``reg_ack`` is low and ``reg_rdata`` 0. A request that the clk_d4
+       side has taken completes there without an acknowledge.
+
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - row height
+     - rails along the rows
+   * - M5
+     - vertical
+     - 0.120
+     - 5.4
+     - straps, and the grid over each macro joining its M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - straps, the supply pins of the block
+
+The supply pins are 18 M7 straps of ``VDD`` and 18 of ``VSS``, paired
+0.224 um apart and running from y 1.071 to 117.999 um. The first ``VSS``
+strap is centred at x 3.080 um and the first ``VDD`` strap at x 3.848 um.
+
+The IR analysis feeds each M7 strap at points no more than 20 um apart on
+each rail (seven points along each strap, written into the sign-off
+configuration by ``flow/power_sources.tcl``). The top grid must reach each
+M7 strap from M8 at that pitch or closer, or the analysis must be repeated
+at the pitch of the top grid. The analysis counts each fakeregfile_64x64
+at 0.5 mW and each fakeram7_256x32 at 0.2 mW, as the specification states.
+
+The static drop limit is 2.5% of 0.63 V (15.75 mV) per rail, from the chip
+supply to the cells. The drops of the chip grid and of the block add, so
+the chip grid up to the feed points may take 2.5% less the measured drop of
+the block. Both figures are in `Measured figures`_.
+
+
+Scan
+====
+
+Each flop lies on one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``.
+No chain crosses from one clock tree to another. In shift mode
+``test_mode`` and ``scan_en`` are 1, the bypass muxes clock all flops from
+the ``clk_fs`` port, which carries the 10 ns shift clock, and ``clk_reg`` is
+unused. ``scan_en`` is also the test enable of the clock gates. The shift
+mode constrains the scan ports and the other clocked ports at 4.0 ns in
+and out (see `Port budgets`_).
+
+The scan flops have only an inverted output, so a chain inverts its data
+once per flop. The table is taken from ``build/outflow_dec/scan_chains.tsv``,
+which the scan stitch of the flow writes, and its lengths are those of run
+F2. The order of the flops is in ``build/outflow_dec/scan_order.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock tree (func)
+     - Length (flops)
+     - Inversions
+   * - 0 to 8
+     - clk_fs
+     - 350 each
+     - even
+   * - 9
+     - clk_fs
+     - 351
+     - odd
+   * - 10
+     - clk_d2
+     - 547
+     - odd
+   * - 11 to 14
+     - clk_d4
+     - 424 each
+     - even
+   * - 15
+     - clk_reg
+     - 93
+     - odd
 
 
 Hand-off views
 ==============
 
-The views are built by ``make signoff_views views`` from the routed
-database of the block and written to ``build/outflow_dec/``.
+``make views`` builds the views below from the finished database and
+writes them to ``build/outflow_dec/``. It runs the flow up to the finished
+database where that is not built yet.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 30 56
 
    * - View
      - File
      - Content
    * - database
      - ``6_final.odb``, ``6_final.def``
-     - routed, filled block
+     - routed and filled block
    * - GDS
      - ``6_final.gds``
-     - routed layout with the kit's cell layouts merged; the two macro
-       types have no layout and stand as empty cells of their names
-   * - LEF
+     - layout with the kit's cell layouts merged. The two macro types
+       have no layout and stand as empty cells of their names.
+   * - abstract
      - ``6_final.lef``
-     - abstract written by ``write_abstract_lef``, with the occupied
-       layers as blockages
+     - pins, supply pins on M7, obstructions as in `Layers and
+       obstructions`_
+   * - Liberty
+     - ``6_final_SS.lib``, ``6_final_FF.lib``
+     - timing model of the functional mode at SS and at FF
    * - netlist
      - ``6_final.v``
-     - final Verilog netlist with scan chains and clock tree
+     - final Verilog netlist with scan chains, clock trees and repair
+       buffers
    * - SPEF
-     - ``6_final.spef``
-     - parasitics extracted from the routed block; one set of extraction
-       rules serves both corners
+     - ``6_final_SS.spef``, ``6_final_FF.spef``
+     - parasitics of the routed block from the kit's one set of
+       extraction rules, so both files are the same
    * - SDC
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - constraints of the functional mode and of the scan shift mode
+     - ``6_final_func.sdc``, ``6_final_shift.sdc``
+     - constraints of the functional and the shift mode
 
-Liberty timing models of the block are not built yet. The table of
-measured insertion delay and skew is written by ``make clock_table``.
+The SDC files are copies of the block constraints. They name pins inside
+the block and serve timing with the netlist and SPEF. They also read the
+procedure ``at_mean_arrival`` from the installed ``signoff`` command, which
+another timing tool must be given.
 
-The two macro types (fakeregfile_64x64 and fakeram7_256x32) have only a
-typical timing view. Their delays carry a derate of 10% early and late, and
-every figure that depends on them is an estimate.
+Each Liberty file is written by ``write_timing_model`` in a session with its
+corner alone, because with several corners loaded the fast model takes the
+slow clock-to-output. The constraints for it are the functional SDC without
+its driving cells, since the tool would count the driver of a port into
+each arc and the top adds its driver again. The models are nominal. They
+carry no derate, so the top applies one, and one clock-to-output table
+serves early and late. They have no clock tree path for clk_fs and no
+latency from clk_fs to ``dfe_clk``, which the top takes from the Clock
+Table. No TT model and no shift-mode model is built.
 
+``make liberty_compare`` checks each model against the block. For each
+corner it times the finished database flat with its SPEF and the functional
+SDC, then the Liberty cell in a wrapper with the same clocks, drivers, loads
+and derates, and compares the port figures of both at the first and last bit
+of each interface: setup and hold at the sample and register inputs,
+clock-to-output at the dither, loop-code, DFE and register outputs, and the
+``dfe_clk`` latency with the DFE outputs against it. A difference over
+5 ps, the hold margin that the routed-database repair leaves, fails. The
+reports are ``build/outflow_dec/reports/liberty_compare_SS.txt`` and
+``liberty_compare_FF.txt``, and the result goes into the record of the run
+that built the views. ``make liberty_compare_bad`` confirms that the
+comparison flags ``reg_rdata[0]`` scaled by 1.05 in the SS model. Sign-off
+at the top level does not hold the Liberty of a block against its layout,
+so this comparison is the only check of the models.
 
-Clocks and modes
-================
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Direction
-     - func
-     - shift
-   * - ``clk_fs``
-     - in
-     - 1105.92 MHz, master of clk_d2 and clk_d4
-     - 100 MHz shift clock for every flop
-   * - ``clk_reg``
-     - in
-     - 122.88 MHz, asynchronous to clk_fs
-     - unused (bypassed)
-   * - ``dfe_clk``
-     - out
-     - clk_d4 forwarded, 276.48 MHz
-     - the shift clock
-   * - ``test_mode``
-     - in
-     - 0
-     - 1
-   * - ``scan_en``
-     - in
-     - 0
-     - 1
-
-``test_mode`` and ``scan_en`` are static within a mode. ``dfe_clk`` carries
-the shift clock during scan, so the DFE and the gain controller must ignore
-the block while ``test_mode`` is 1. The divided clocks are made inside the
-block, and the chip sees clk_d4 only as ``dfe_clk`` and through
-``mod_d4_phase``.
+The two macro types have a typical timing view only. Their delays carry the
+10% derate at all corners, so the Liberty views, the comparison and all
+timing figures through a macro are estimates.
 
 
-Port budgets
-============
-
-Every budget is the delay outside the block, counted from the mean clock
-arrival at the block's port registers. Inputs are assumed to be driven by
-BUFx2_ASAP7_75t_R (the clock ports by BUFx4_ASAP7_75t_R), and every output
-drives 10 fF.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Edge
-     - Clock
-     - Input delay (ns)
-     - Output delay (ns)
-   * - ``mod_i_sample``, ``mod_q_sample``
-     - west
-     - clk_fs
-     - 0.35
-     -
-   * - ``mod_i_dither``, ``mod_q_dither``, ``mod_d4_phase``
-     - west
-     - clk_fs
-     -
-     - 0.36
-   * - ``mod_i_loop``, ``mod_q_loop``
-     - west
-     - clk_d4
-     -
-     - 1.6
-   * - ``dfe_i``, ``dfe_q``, ``dfe_valid``
-     - east
-     - dfe_clk at its pin
-     -
-     - 1.6
-   * - ``tune_state``
-     - north
-     - clk_d4
-     - 1.8
-     -
-   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - north
-     - clk_reg
-     - 3.6
-     -
-   * - ``reg_ack``, ``reg_rdata``
-     - north
-     - clk_reg
-     -
-     - 3.6
-   * - ``scan_in``, ``scan_out``
-     - north
-     - shift clock
-     - 4.0
-     - 4.0
-   * - ``rst_fs_n``, ``rst_reg_n``
-     - north
-     - asynchronous
-     - bounded to the synchronizer
-     -
-
-Hold budgets are 0 ns on every clocked port. In shift mode every other
-clocked port has 4.0 ns in and out against the shift clock.
-
-
-Pin sides and layers
+Analyses at hand-off
 ====================
 
-West and east pins are on M4 and M6, and north pins on M5 and M7. ``clk_fs``
-enters at the northeast corner.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Analysis
+     - Scope
+   * - static timing
+     - Both modes at SS, TT and FF with 5% OCV, on parasitics extracted
+       from the routed layout.
+   * - signal integrity
+     - Not run. No timing figure includes crosstalk delay or noise.
+   * - DRC
+     - The flow's KLayout deck, since the kit has no sign-off deck, run on
+       a subset of the 10 um windows of the die. Markers in rules that the
+       kit's stock blocks also break are counted and not judged.
+   * - LVS
+     - The layout of each cell is held to that of its library, and the
+       metal is traced to each signal and supply pin (opens, shorts,
+       ports, wells). The kit has no device deck, so no device is extracted or
+       compared.
+   * - antenna
+     - Not analysed, because the kit has no antenna rules. The abstract
+       carries no antenna data.
+   * - IR drop
+     - Static, at the power of the bench workload, with the feed points of
+       `Power grid`_. Dynamic drop and current density were not analysed.
+   * - macros
+     - Black boxes for DRC and LVS, with typical timing only.
+   * - scan
+     - The shift mode only. No capture mode is constrained.
+
+The measured outcome of each is in `Measured figures`_.
 
 
-Power
-=====
-
-The block's supply pins are its M7 straps, VDD and VSS. The block is
-analysed with the chip's grid feeding each M7 strap at points no more than
-20 um apart on each rail. The chip must meet this feed-point pitch or repeat
-the analysis at its own.
-
-The block's share of the static IR-drop budget is 2.5% of 0.63 V
-(15.75 mV) per rail, counted from its feed points to its cells. The drop of
-the chip's grid up to the feed points adds to it, so the chip's own budget
-must leave room for the block's share. The block's power is estimated at 30 to 40 mW at
-SS, or 48 to 63 mA per rail.
-
-
-DFE interface and dfe_clk
-=========================
-
-``dfe_clk`` is clk_d4 forwarded from the clk_d4 tree at the latency of the
-DFE output registers, so the clock and its data leave on the same edge. The
-DFE captures ``dfe_i``, ``dfe_q`` and ``dfe_valid`` on the next rising edge
-of ``dfe_clk``. The data is valid at the pins 1.6 ns before that edge and
-does not change before the launching edge reaches the ``dfe_clk`` pin. The
-chip must route ``dfe_clk`` and the data to the DFE with matched delay.
-
-The gain controller is clocked from ``dfe_clk`` and drives ``tune_state``,
-which the block registers on clk_d4 with a 1.8 ns input budget. The route
-from the ``dfe_clk`` pin through the gain controller back to ``tune_state``
-must fit in that budget.
-
-
-Modulator interface and mod_d4_phase
-====================================
-
-The samples and dither bits cross at clk_fs. The loop codes change only on
-clk_d4 rising edges, and the modulator, which runs on clk_fs, must capture
-them in a register enabled by ``mod_d4_phase``. The strobe is high exactly
-in the clk_fs cycles that end on a clk_d4 rising edge, so the modulator
-samples the codes on the clk_d4 edge after the one that launched them, and
-the codes are stable across it. On the modulator side the path from the
-loop-code pins to that register can therefore have a multicycle of 4 for
-setup and 3 for hold on clk_fs. The strobe is timed like the dither.
-
-The strobe keeps running through a sample reset except while the divided
-clocks are held low at its start, so it must be used as an enable only and
-never counted to find a phase.
-
-
-Reset sequencing
+Measured figures
 ================
 
-``rst_fs_n`` and ``rst_reg_n`` are active low and asynchronous, and each is
-synchronized inside the block by two flops. The resets are synchronous
-inside, so ``clk_fs`` must run while ``rst_fs_n`` is low and ``clk_reg``
-while ``rst_reg_n`` is low. Each reset must stay low for at least two cycles
-of its clock to be seen. Either may be applied alone, and at power-up both
-are applied.
+Run F2 is the full pass to GDS of commit 3d0eafe and its sign-off, recorded
+in Run F2: full pass to GDS and sign-off. The repair stages on the routed
+database did not reach its final database, and the sign-off ended in
+SIGNOFF OPEN with the misses listed in ``signoff/pending``.
 
-After ``rst_fs_n`` rises, the sample domains leave reset together on a
-clk_d4 edge 4 to 8 clk_fs cycles later, and no earlier than 40 clk_fs
-cycles after it fell. The coefficient RAMs hold random data after power-up,
-so firmware must write the states it will use before it sets the retune
-enable. Until the first load the loop
-codes are 0x80 each and the post-filter passes the samples through. A
-register access issued while the sample domains are in reset is
-acknowledged only after they leave it. ``dfe_valid`` rises with output 12,
-counted from 0 after release.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
 
-
-Scan
-====
-
-The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, on which
-every flop lies. In shift mode ``test_mode`` and ``scan_en`` are 1 and
-``clk_fs`` carries the shift clock. Each chain stays within one clock tree
-and is balanced in length with the others of its tree. The scan flops
-(SDFHx1) have only an inverted output, so a chain inverts its data once per
-flop. The order, length and polarity of each chain are those of the final
-netlist.
+   * - Figure
+     - Value
+     - Run
+   * - setup, func
+     - -6.2 ps at SS (one endpoint, capture to lag array), +239.2 ps at
+       TT, +350.6 ps at FF
+     - F2 sign-off
+   * - hold, func
+     - +13.7 ps at SS, +0.5 ps at TT, -7.5 ps at FF (9 scan inputs)
+     - F2 sign-off
+   * - setup, shift
+     - +3543.2 ps
+     - F2 sign-off
+   * - hold, shift
+     - -27.3, -31.6 and -39.4 ps at SS, TT and FF (48 endpoints, register
+       port request)
+     - F2 sign-off
+   * - slew
+     - 141 pins over 0.32 ns at SS, worst 0.411 ns
+     - F2 sign-off
+   * - insertion delay and skew
+     - Outflow-DEC Clock Table
+     - as named there
+   * - power, bench workload
+     - 49.1 mW at SS (about 78 mA per rail), an estimate since it includes
+       the macros
+     - F2 sign-off
+   * - static IR drop, worst rail
+     - 1.13% (7.1 mV)
+     - F2 sign-off
+   * - share of the drop left to the chip
+     - 2.5% less 1.13%, or 1.37% (8.6 mV)
+     - from F2
+   * - DRC
+     - no violation in the 46 of 228 windows that the deck ran on, and
+       19,230 markers in rules that stock blocks break, not judged
+     - F2 sign-off
+   * - LVS
+     - all pins and ports on their nets
+     - F2 sign-off
+   * - routing
+     - no router marker, no open or short
+     - F2 sign-off
+   * - instances
+     - 51,943 standard cells, 5,892 taps, 18 macros
+     - F2
+   * - pin layers in the abstract
+     - north 121 pins on M5, west 68 on M4 and 69 on M6, east 36 on M4
+       and 2 on M6
+     - F2
+   * - scan chain lengths
+     - table in `Scan`_
+     - F2
+   * - Liberty against the block
+     - not run, no Liberty views were built
+     - F2

@@ -1,15 +1,13 @@
 source flow/setup.tcl
 source flow/common.tcl
-source flow/backend_setup.tcl
-source flow/corners.tcl
 
-# hand-off views of the final database: abstract and extracted parasitics
 read_stage 6_final
+
+# abstract
 write_abstract_lef -bloat_occupied_layers $build_dir/6_final.lef
 
-# one set of extraction rules serves both corners
-read_corners {SS}
-set ::clock_tree_built 1
-read_sdc $func_sdc
-extract_for_timing 6_final
-file copy -force $build_dir/objects/6_final.spef $build_dir/6_final.spef
+# parasitics: the kit ships one set of extraction rules, so both corners get the same file
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final_SS.spef
+file copy -force $build_dir/6_final_SS.spef $build_dir/6_final_FF.spef
