@@ -23,7 +23,7 @@ early: $(STITCH_DB)
 # database; signoff's verdict and the checks' results are all printed before the status is returned
 signoff: signoff_views views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own_checks clock_table clock_table_bad CHECKS_DB=$(FINAL_DB) \
 	  CHECKS_DIR=$(BUILD_DIR)/checks_final || status=1; \
 	exit $$status

@@ -96,8 +96,9 @@ The supply pins ``VDD`` and ``VSS`` are the M7 straps of the block (see
 Layers and obstructions
 =======================
 
-Signal and clock nets are routed on M2 to M7 inside the block, and the
-supply grid reaches up to M7. Nothing in the block uses M8 or M9.
+Signal nets are routed on M2 to M7 inside the block, clock nets on M5 and
+M6, and the supply grid reaches up to M7. Nothing in the block uses M8 or
+M9.
 
 .. list-table::
    :header-rows: 1

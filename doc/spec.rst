@@ -809,8 +809,28 @@ Sizes and margins
      - 8 cycles of one interval, 2 for LAGS samples, 1 for the tap transfer
      - 11 clk_d4 cycles
    * - core outline
-     - 12,298 um2 / 0.53 at 1.6:1
-     - 193 x 121 um
+     - 11,598 um2 of cells, taps and macros / 0.53 at 1.6:1 (RTL freeze)
+     - 187.218 x 116.910 um
+   * - placement wire estimate
+     - Extraction of run F2 read 9 to 12% more capacitance than the
+       placement estimate on nets over 5 fF.
+     - kit's signal RC x 1.1
+   * - setup margin at global route
+     - Setup at SS read 13 ps worse after extraction than at global route
+       in run F2.
+     - 20 ps
+   * - slew and capacitance margin at global route
+     - The load slew of nets over 5 fF read up to 15% more after
+       extraction than at global route in run F2.
+     - 20% and 10%
+   * - hold margin at global route
+     - 15 ps took 1,086 buffers at FF and overflowed M5 and M6 (run G1).
+       What remains after extraction is repaired on the routed database.
+     - 10 ps
+   * - crossing balance goal
+     - the 80 ps limit less 15 ps for the change from the tree's estimate
+       to the routed clock
+     - 65 ps
    * - IR budget
      - 2.5% of 0.63 V
      - 15.75 mV per rail

@@ -12,6 +12,10 @@ set sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : $func_sdc}]
 set repair $::env(ECO_REPAIR)
 set route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
 set output $::env(ECO_OUTPUT)
+
+# a new cell here costs a whole detailed route, so setup and hold are repaired only where they miss
+set eco_setup_margin 0
+set eco_hold_margin 0
 read_stage $::env(ECO_INPUT)
 read_corners [list $corner]
 set block [ord::get_db_block]
@@ -55,8 +59,37 @@ switch $repair {
     # their buffers sit beside their registers
     set skew_buffers [balance_crossings clk_fs_eco_skew {}]
     puts "clk_fs crossing delay buffers on extraction: $skew_buffers"
-    repair_design -max_utilization $max_utilization
-    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+
+    # a route of a few nets here costs a whole detailed route (its first pass reached 10% in 3 minutes,
+    # as the block's first route did), so slew is mended first by the driver's fast flavour, which has
+    # the same footprint and needs no new wire, and setup by swaps of the same footprint
+    tee -variable slew_log -quiet {report_check_types -max_slew -violators}
+    set swapped 0
+    foreach line [split $slew_log \n] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+      if {$driver eq ""} {
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set master [get_property [get_lib_cells -of_objects $cell] name]
+      set fast [regsub {_75t_(L|R)$} $master _75t_SL]
+      if {$fast ne $master && [get_lib_cells -quiet $fast] ne ""} {
+        replace_cell $cell [lindex [get_lib_cells $fast] 0]
+        incr swapped
+      }
+    }
+    puts "slew drivers swapped to the fast flavour: $swapped"
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -match_cell_footprint \
+      -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+
+    # what the swaps leave is buffered, and routed by the last session
+    tee -variable slew_log -quiet {report_check_types -max_slew -max_capacitance -violators}
+    if {[string match *VIOLATED* $slew_log]} {
+      repair_design -max_utilization $max_utilization
+    }
   }
   hold {
     # sign-off checks the scan inputs in func mode too
@@ -92,8 +125,10 @@ foreach net [$block getNets] {
 puts "nets changed in this session: $changed"
 
 # an ECO route stopped on untouched nets whose pins lost their access points beside new or moved cells
-# (DRT-1231), so the nets of every cell next to one are routed again too
-set halo [expr {2 * [$block getDbUnitsPerMicron]}]
+# (DRT-1231), so the nets of the cells beside one in its row are routed again too; with 2 um and the rows
+# above and below, a repair of run F2's database took up 2,971 such nets and its route ran for over
+# half an hour
+set halo [expr {[$block getDbUnitsPerMicron] / 2}]
 set rows [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -106,24 +141,21 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set row_height [expr {[$box yMax] - [$box yMin]}]
-  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if {![dict exists $rows $y]} {
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x_min x_max neighbour
+    if {$x_max < [$box xMin] - $halo || $x_min > [$box xMax] + $halo} {
       continue
     }
-    foreach entry [dict get $rows $y] {
-      lassign $entry x_min x_max neighbour
-      if {$x_max < [$box xMin] - $halo || $x_min > [$box xMax] + $halo} {
+    foreach iterm [$neighbour getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
       }
-      foreach iterm [$neighbour getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-          continue
-        }
-        odb::dbWire_destroy [$net getWire]
-        incr neighbour_nets
-      }
+      odb::dbWire_destroy [$net getWire]
+      incr neighbour_nets
     }
   }
 }

@@ -73,23 +73,28 @@ about 25 minutes on 15 cores.
 | Command | What it does |
 |---|---|
 | `make check` | the CI checks above |
-| `make signoff` | the whole flow to GDS and the hand-off views, `signoff run signoff/outflow_dec.toml`, then the own checks and the clock table on the final database (about 3 hours on 15 cores, half of it in detailed route) |
-| `make finish` | the flow to the filled, routed database and its GDS |
-| `make clock_table` | insertion delay and skew per clock and at the crossings, at SS and FF, against the targets |
+| `make signoff` | the whole flow to GDS and the hand-off views, `signoff run signoff/outflow_dec.toml`, then the own checks and the clock table on the final database (`SIGNOFF_ARGS=--record` records the figures) |
+| `make finish` | the flow to the filled, routed and repaired database and its GDS |
+| `make views` | abstract LEF, Liberty at SS and at FF, SPEF per corner and the SDC of each mode, from the final database |
+| `make liberty_compare` | port paths of each interface timed in each Liberty model against the block itself, within 5 ps (`liberty_compare_bad` must flag an arc scaled by 1.05) |
+| `make clock_table` | insertion delay and skew per clock and at each crossing, at SS and FF, against the targets, written to `doc/clock_table.rst` (`CLOCK_TABLE_RUN` names the run) |
 | `make own_checks` | scan shift, four-state reset and threshold-share checks, each with its bad input |
 | `make place report_modes` | synthesis through placement repair, then setup and hold per clock in both modes |
 | `make cases` | the bench vectors from the reference model (`model/make_cases.py`) |
 | `make clean` | removes `build/outflow_dec` and `build/signoff` |
 
-The backend stages after placement are `cts`, `hold`, `grt`, `route` and
-`finish`, each a database of its own (`4_1_cts` to `6_final`). `make eco`
-runs the repair stages on the routed database (`flow/eco.tcl`: slew and
-setup at SS, hold at FF in both modes, then one route of the touched nets).
-It is not ahead of `finish` yet, since its detailed route stopped without a
-message in run F2.
+The backend stages after placement are `cts`, `hold`, `grt`, `grt_hold`,
+`route`, `eco` and `finish`, each a database of its own (`4_1_cts` to
+`6_final`). Global route repairs slew, capacitance and setup at SS and hold
+at SS, then hold at FF in func mode and at FF and SS in shift mode, each in
+a session of its own (`5_1_grt` to `5_1_grt_shift_SS`). The repair on the
+routed database (`flow/eco.tcl`) rebalances the clk_fs crossing registers
+on extracted parasitics, mends slew and setup at SS and hold at FF in both
+modes, and routes the touched nets again before finishing.
 
 Stages write `build/outflow_dec/` and restart when the content of their
-inputs changes (`flow/stamp.sh`).
+inputs changes (`flow/stamp.sh`). The backend runs eight threads, so that
+its results repeat (`BACKEND_CPUS`, for example `0-7`, pins them).
 
 Required tools: the `signoff` command, which is the project's sign-off and is
 installed with the machine; Yosys with its built-in `read_slang`; OpenROAD;
