@@ -47,11 +47,11 @@ $(STAMPS)/grt_shift_SS: $(GRT_SHIFT_FF_DB) stamps_always
 $(STAMPS)/drt: $(GRT_SHIFT_SS_DB) stamps_always
 	@$(STAMP) $@ $(GRT_SHIFT_SS_DB) flow/drt.tcl $(ROUTE_SETUP)
 $(STAMPS)/eco_setup: $(ROUTE_DB) stamps_always
-	@$(STAMP) $@ $(ROUTE_DB) $(FUNC_SDC) flow/eco.tcl $(ROUTE_SETUP)
+	@$(STAMP) $@ $(ROUTE_DB) $(FUNC_SDC) flow/eco.tcl flow/extract.tcl $(ROUTE_SETUP)
 $(STAMPS)/eco_hold: $(ECO_SETUP_DB) stamps_always
-	@$(STAMP) $@ $(ECO_SETUP_DB) $(FUNC_SDC) flow/eco.tcl $(ROUTE_SETUP)
+	@$(STAMP) $@ $(ECO_SETUP_DB) $(FUNC_SDC) flow/eco.tcl flow/extract.tcl $(ROUTE_SETUP)
 $(STAMPS)/eco_shift: $(ECO_HOLD_DB) stamps_always
-	@$(STAMP) $@ $(ECO_HOLD_DB) $(SHIFT_SDC) flow/eco.tcl $(ROUTE_SETUP)
+	@$(STAMP) $@ $(ECO_HOLD_DB) $(SHIFT_SDC) flow/eco.tcl flow/extract.tcl $(ROUTE_SETUP)
 $(STAMPS)/finish: $(ECO_DB) stamps_always
 	@$(STAMP) $@ $(ECO_DB) flow/finish.tcl flow/stream_gds.py $(ROUTE_SETUP)
 

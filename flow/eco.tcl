@@ -13,9 +13,10 @@ set repair $::env(ECO_REPAIR)
 set route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
 set output $::env(ECO_OUTPUT)
 
-# a new cell here costs a whole detailed route, so setup and hold are repaired only where they miss
+# a new cell here costs a whole detailed route, so setup and hold are repaired only where they miss or
+# come within the few ps by which sign-off's figures differed from these (run F2: -39.4 against -39.3)
 set eco_setup_margin 0
-set eco_hold_margin 0
+set eco_hold_margin 3
 read_stage $::env(ECO_INPUT)
 read_corners [list $corner]
 set block [ord::get_db_block]
@@ -25,7 +26,11 @@ set_propagated_clock [all_clocks]
 set_estimate_rc
 dont_use_cells $repair_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
-extract_for_timing ${output}_in
+# extraction drops the router's patches from the block in memory, and a block written after it came out
+# with 4,400 corner-spacing markers (run G1), so the parasitics come from a session of their own
+set ::env(EXTRACT_STAGE) $::env(ECO_INPUT)
+exec openroad -no_init -no_splash -exit -log $build_dir/logs/${output}_extract.log flow/extract.tcl >@ stdout 2>@ stderr
+read_spef $build_dir/objects/$::env(ECO_INPUT).spef
 
 proc net_signature {net} {
   set pins {}
@@ -92,15 +97,13 @@ switch $repair {
     }
   }
   hold {
-    # sign-off checks the scan inputs in func mode too
-    set free [expr {$sdc eq $func_sdc}]
-    if {$free} {
-      unset_case_analysis [get_ports scan_en]
-    }
+    # sign-off checks the scan inputs in func mode and the data inputs in shift mode, which the case
+    # analysis on scan_en turns off here (run G1: 5 shift-mode endpoints at -27.7 ps in sign-off, none
+    # here), so hold is repaired with scan_en free in both modes
+    set scan_value [expr {$sdc eq $func_sdc ? 0 : 1}]
+    unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
-    if {$free} {
-      set_case_analysis 0 [get_ports scan_en]
-    }
+    set_case_analysis $scan_value [get_ports scan_en]
   }
 }
 detailed_placement
