@@ -457,7 +457,7 @@ and out (see `Port budgets`_).
 The scan flops have only an inverted output, so a chain inverts its data
 once per flop. The table is taken from ``build/outflow_dec/scan_chains.tsv``,
 which the scan stitch of the flow writes, and its lengths are those of run
-F2. The order of the flops is in ``build/outflow_dec/scan_order.txt``.
+G1 (the same as run F2). The order of the flops is in ``build/outflow_dec/scan_order.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -603,10 +603,10 @@ The measured outcome of each is in `Measured figures`_.
 Measured figures
 ================
 
-Run F2 is the full pass to GDS of commit 3d0eafe and its sign-off, recorded
-in Run F2: full pass to GDS and sign-off. The repair stages on the routed
-database did not reach its final database, and the sign-off ended in
-SIGNOFF OPEN with the misses listed in ``signoff/pending``.
+Run G1 is the closure run of commits 9c90be5 to a7d22c8 and its first
+sign-off, recorded in Run G1: closure of the routed block. That sign-off
+ended in SIGNOFF FAIL with the misses listed in ``signoff/pending``, so the
+block is not signed off, and the figures below are of that database.
 
 .. list-table::
    :header-rows: 1
@@ -616,55 +616,52 @@ SIGNOFF OPEN with the misses listed in ``signoff/pending``.
      - Value
      - Run
    * - setup, func
-     - -6.2 ps at SS (one endpoint, capture to lag array), +239.2 ps at
-       TT, +350.6 ps at FF
-     - F2 sign-off
+     - +13.7 ps at SS, +270.7 ps at TT, +359.3 ps at FF
+     - G1 sign-off
    * - hold, func
-     - +13.7 ps at SS, +0.5 ps at TT, -7.5 ps at FF (9 scan inputs)
-     - F2 sign-off
+     - +17.6 ps at SS, +11.6 ps at TT, +1.1 ps at FF
+     - G1 sign-off
    * - setup, shift
-     - +3543.2 ps
-     - F2 sign-off
+     - +3547.6 ps
+     - G1 sign-off
    * - hold, shift
-     - -27.3, -31.6 and -39.4 ps at SS, TT and FF (48 endpoints, register
-       port request)
-     - F2 sign-off
+     - -12.7, -18.7 and -27.7 ps at SS, TT and FF (register-port data
+       inputs, missed)
+     - G1 sign-off
    * - slew
-     - 141 pins over 0.32 ns at SS, worst 0.411 ns
-     - F2 sign-off
+     - met, worst 0.317 ns against 0.32 ns at SS
+     - G1 sign-off
    * - insertion delay and skew
      - Outflow-DEC Clock Table
-     - as named there
+     - G1
    * - power, bench workload
-     - 49.1 mW at SS (about 78 mA per rail), an estimate since it includes
-       the macros
-     - F2 sign-off
+     - 49.2 mW at SS (about 78 mA per rail), an estimate since it includes
+       the macros' stated power (36.0 mW)
+     - G1 sign-off
    * - static IR drop, worst rail
      - 1.13% (7.1 mV)
-     - F2 sign-off
+     - G1 sign-off
    * - share of the drop left to the chip
      - 2.5% less 1.13%, or 1.37% (8.6 mV)
-     - from F2
+     - from G1
    * - DRC
-     - no violation in the 46 of 228 windows that the deck ran on, and
-       19,230 markers in rules that stock blocks break, not judged
-     - F2 sign-off
+     - 12,832 markers in judged rules, from router patches dropped by the
+       repair stage (see the run record); 19,169 markers in rules that
+       stock blocks break, not judged; 46 of 228 windows checked
+     - G1 sign-off
    * - LVS
-     - all pins and ports on their nets
-     - F2 sign-off
+     - 5 M2 wire ends missing from the GDS; pins and ports otherwise on
+       their nets
+     - G1 sign-off
    * - routing
-     - no router marker, no open or short
-     - F2 sign-off
+     - 20,791 router markers, from the same dropped patches
+     - G1 sign-off
    * - instances
-     - 51,943 standard cells, 5,892 taps, 18 macros
-     - F2
-   * - pin layers in the abstract
-     - north 121 pins on M5, west 68 on M4 and 69 on M6, east 36 on M4
-       and 2 on M6
-     - F2
+     - 52,060 standard cells, 5,892 taps, 18 macros
+     - G1
    * - scan chain lengths
      - table in `Scan`_
-     - F2
+     - G1
    * - Liberty against the block
-     - not run, no Liberty views were built
-     - F2
+     - 49 figures over 5 ps at SS and 36 at FF, 12 missing at each
+     - V1

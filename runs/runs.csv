@@ -4,3 +4,5 @@ P1,4b2c3ba,placement repair,24,48111,52.6,187.218 x 116.910,18.9,0,8.6,5651.1,8.
 C1,7e3b35f + clock tree and route scripts of the next commit,global route,24,,,187.218 x 116.910,-34.0,-65.9,-48.3,,,95,not routed,"from the P1 placement; clock tree met clk_fs and clk_d2 targets, missed clk_d4 insertion (455.6 ps) and the clk_fs to clk_d4 skew (150.0 ps) at SS"
 F1,c78ee40,"detailed route, full sign-off",24,52727,55.5,187.218 x 116.910,-11.3,-11.3,-5.5,3541.4,-59.2,0,"router 0; deck clean but for stock-block rules","from the P1 placement with the first tree; sign-off before the routed-database repair; slew 180 pins over 0.32 ns; hold at FF (func) and SS (shift)"
 F2,3d0eafe,"detailed route, full sign-off",24,51943,55.3,187.218 x 116.910,-6.2,-6.2,-7.5,3543.2,-39.4,0,"router 0; deck clean but for stock-block rules","balanced tree of run C2; routed-database repair not in the database (its detailed route stopped); slew 141 pins over 0.32 ns; clk_fs/clk_d4 crossing skew 106.8 ps at SS"
+P2,9c90be5,placement repair,24,48120,53,187.218 x 116.910,17.4,0,,,,not routed,not routed,"lag group copies placed at their loads, placement wire estimate x1.1; SS, ideal clocks"
+G1a,a7d22c8,"detailed route, full sign-off",24,52060,55.4,187.218 x 116.910,13.7,0,1.1,3547.6,-27.7,0,"routing check 20,791 markers, deck 12,832; 5 M2 wire ends missing from the GDS","first sign-off of run G1: the repair sessions wrote the block after extracting it in memory, which dropped the router's patches; shift hold missed on register-port data inputs that OpenROAD leaves untimed under scan_en = 1"

@@ -10,56 +10,67 @@ writes post-filter taps and loop codes for 16 tuning states. The block is
 implemented flat on ASAP7 as `outflow_dec`, with 16 fakeregfile_64x64 and
 2 fakeram7_256x32 macros.
 
-![Routed block, run F2: lag arrays red, post-filters yellow, decimators green and blue, banks magenta beside the grey macros, retune teal, clock buffers black](runs/f2_final.png)
+![Routed block, run G1: lag arrays red, capture orange, post-filters yellow, decimators green and blue, banks magenta beside the grey macros, retune teal, clock buffers black](runs/g1_final.png)
 
 ## Targets and results
 
-Figures are from run F2 (commit 3d0eafe, the flow of `make finish` on the
-placement of run P1) and its full sign-off run, at the SS corner with 5% OCV
-unless a row says otherwise. The full sign-off run ends in SIGNOFF OPEN.
-Every check passes except the setup, hold and slew items in
-`signoff/pending`, which the repair stage on the routed database mended but
-could not route in that run. The clk_fs/clk_d4 crossing skew after routing
-is also open.
+Figures are from run G1 and its `make signoff` (commit a7d22c8), at the SS
+corner with 5% OCV unless a row says otherwise. That run ended in
+SIGNOFF FAIL, so the block is not signed off. Timing at SS, TT and FF in func mode, slew, every clock target and
+the IR drop are met; the misses are listed under Status and in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup, func, SS and FF | met at each clock's period | clk_fs -6.2 ps at SS (one endpoint, capture to lag array), +239.2 ps at TT, +350.6 ps at FF | F2 sign-off |
-| hold, func and shift, SS, TT and FF | met | func +13.7 ps at SS, +0.5 ps at TT, -7.5 ps at FF (9 scan inputs); shift -27.3 / -31.6 / -39.4 ps at SS / TT / FF (register-port fields) | F2 sign-off |
-| setup, shift (10 ns) | met | +3543.2 ps | F2 sign-off |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits | 141 pins over the 0.32 ns slew limit at SS (worst 0.411 ns); capacitance and port buffers met | F2 sign-off |
-| insertion delay | clk_fs 350 ps, divided 420 ps | clk_fs 324.5, clk_d2 295.9, clk_d4 370.4 ps at SS; 222.7, 197.8, 246.8 ps at FF | F2, routed, extracted |
-| skew in each domain | 80 ps | clk_fs 63.8, clk_d2 10.9, clk_d4 56.0 ps at SS | F2, routed, extracted |
-| skew at crossings | 80 ps | clk_fs/clk_d2 12.9 ps; clk_fs/clk_d4 106.8 ps at SS (missed), 70.5 ps at FF | F2, routed, extracted |
-| utilization (cells, taps, macros over core) | 53% at floorplan | 52.99% at floorplan; 55.3% after routing | P1; F2 |
-| width to height | 1.6:1 | 187.218 x 116.910 um core, 1.601; die 189.378 x 119.070 um | P1 |
-| instances | about 50,000 (about 52,000 standard cells planned at LAGS 24) | 51,943 standard cells, 5,892 taps, 18 macros | F2 |
-| SLVT share | 25% of cells at most | 678 cells (1.3%) | F2 |
-| routing layers | M1 to M7 | signal and clock nets on M2 to M7, supplies to M7 | F2 |
-| DRC and LVS | clean | DRC: no violation in the 46 of 228 windows that the deck ran on, outside the rules stock blocks break (19,230 markers there, not judged); LVS: pins and ports on their nets (the kit has no device deck) | F2 sign-off |
-| static IR drop | 2.5% per rail | 1.13% (7.1 mV), fed at 20 um points on every M7 strap | F2 sign-off |
-| power (bench workload) | none | 49.1 mW at SS, 36.0 mW of it the macros' stated power | F2 sign-off |
-| output rate (bench workload) | 100% | 100 | F2 sign-off |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches | F2 sign-off |
+| setup, func, SS, TT and FF | met at each clock's period | clk_fs +13.7 ps at SS, +270.7 ps at TT, +359.3 ps at FF; the divided clocks, dfe_clk and clk_reg over 550 ps | G1 sign-off |
+| hold, func and shift, SS, TT and FF | met | func +17.6 ps at SS, +11.6 ps at TT, +1.1 ps at FF; shift -12.7 / -18.7 / -27.7 ps at SS / TT / FF on register-port data inputs (missed) | G1 sign-off |
+| setup, shift (10 ns) | met | +3547.6 ps | G1 sign-off |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | met (worst slew 0.317 ns against 0.32 ns) | G1 sign-off |
+| insertion delay | clk_fs 350 ps, divided 420 ps | clk_fs 319.6, clk_d2 288.9, clk_d4 363.5 ps at SS; 206.8, 187.3 and 236.6 ps at FF | G1 clock table |
+| skew in each domain | 80 ps | clk_fs 45.8, clk_d2 7.1, clk_d4 51.7, clk_reg 56.7 ps at SS | G1 clock table |
+| skew at crossings | 80 ps | clk_fs/clk_d2 18.4, clk_fs/clk_d4 70.9, clk_d2/clk_d4 62.0 ps at SS; 12.4, 47.9 and 45.9 ps at FF | G1 clock table |
+| utilization (cells, taps, macros over core) | 53% at floorplan | 52.58% after placement repair (CI build); 55.41% after routing | CI; G1 |
+| width to height, outline | 1.6:1; die area at most 22,550 um2 | 187.218 x 116.910 um core, 1.601; die 189.378 x 119.070 um, 22,549.2 um2 | G1 sign-off |
+| instances | about 50,000 | 52,060 standard cells (1,498 clock cells, 1,943 hold buffers), 5,892 taps, 18 macros | G1 |
+| SLVT share | 25% of cells at most | 797 cells (1.53%) | G1 |
+| routing layers | M1 to M7 | signal nets on M2 to M7, clock nets on M5 and M6, supplies to M7 | G1 |
+| DRC and LVS | clean | missed: the routing check found 20,791 markers and the deck 12,832 in judged rules, where the detailed route had ended with none, because the repair sessions wrote the block after an in-memory extraction dropped the router's patches; 5 M2 wire ends are missing from the GDS | G1 sign-off |
+| static IR drop | 2.5% per rail | 1.13% (7.1 mV), fed at 20 um points on every M7 strap | G1 sign-off |
+| power (bench workload) | none | 49.2 mW at SS | G1 sign-off |
+| output rate (bench workload) | 100% | 100 | G1 sign-off |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches | G1 sign-off |
 
 ## Status
 
-The RTL is frozen (see the specification, RTL freeze). The block has been
-taken to GDS with scan, balanced clock trees, routing on M2 to M7, fill
-and the hand-off views, and `signoff run` has judged it in both modes at
-SS, TT and FF (run F2).
+The RTL is frozen (see the specification, RTL freeze). Run G1 closed
+setup, func hold, slew and every clock target, including the clk_fs/clk_d4
+crossing skew (records in `runs/g1_closure.rst`). The block is not signed
+off. Open:
 
-Open: the repair stage on the routed database (`make eco`), whose detailed
-route stopped in run F2, and with it the setup, hold and slew misses; the
-clk_fs/clk_d4 crossing skew after routing (106.8 ps at SS); and Liberty
-views of the block. `signoff/pending` lists each miss with its figure.
+- shift-mode hold on 28 register-port data inputs (-27.7 ps at FF), which
+  OpenROAD leaves untimed under `scan_en` = 1 and sign-off times;
+- routing and DRC markers in the signed database, from the router's
+  patches that an in-memory extraction dropped in the repair sessions;
+- 5 M2 wire ends that the GDS lacks (cause not settled);
+- the Liberty views, which `write_timing_model` writes without on-chip
+  variation, with one clock-to-output table and without the latency of
+  `dfe_clk` (`runs/v1_views.rst`).
+
+Commit 643eec7 repairs the first two in the flow (extraction in a session
+of its own, hold repaired with `scan_en` free in both modes). Its run was
+still in the detailed route of the repair when these figures were
+recorded, so it has not been signed off. The figures come from commit
+a7d22c8 on a build rebuilt stage by stage from content stamps. Global
+placement does not repeat exactly at four threads, so a clean
+`make signoff` gives slightly different figures.
 
 The project's own checks run in CI on the placement and, under
 `make signoff`, on the final database, each beside a bad input that it must
 reject: a scan shift simulation through all 16 chains, a four-state reset
 simulation of the RTL in Icarus in which no output may be unknown after
 reset, the SLVT share and utilization, and the clock table of insertion
-delay and skew.
+delay and skew. `make liberty_compare` compares the Liberty views with the
+block's own timing.
 
 ## Use
 
