@@ -14,9 +14,8 @@ set route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
 set output $::env(ECO_OUTPUT)
 
 # a new cell here costs a whole detailed route, so setup and hold are repaired only where they miss or
-# come within the few ps by which sign-off's figures differed from these (run F2: -39.4 against -39.3)
-set eco_setup_margin 0
-set eco_hold_margin 3
+# come within the few ps by which sign-off's figures differed from these (run F2: -39.4 against -39.3);
+# the margins are eco_setup_margin and eco_hold_margin in flow/route_setup.tcl
 read_stage $::env(ECO_INPUT)
 read_corners [list $corner]
 set block [ord::get_db_block]

@@ -6,6 +6,8 @@ set grt_hold_margin 10
 # slew against the 0.32 ns limit came out up to 15% higher after extraction than at global route
 set grt_slew_margin 20
 set grt_cap_margin 10
+set eco_setup_margin 3
+set eco_hold_margin 5
 
 # routing
 set min_routing_layer M2
