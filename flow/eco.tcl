@@ -49,11 +49,6 @@ foreach net [$block getNets] {
 report_clock_slack $report_dir/${output}_before.txt
 report_worst_slack -min
 
-set locations [dict create]
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
-}
-
 if {$route} {
   global_route -start_incremental
 }
@@ -126,43 +121,6 @@ foreach net [$block getNets] {
 }
 puts "nets changed in this session: $changed"
 
-# an ECO route stopped on untouched nets whose pins lost their access points beside new or moved cells
-# (DRT-1231), so the nets of the cells beside one in its row are routed again too; with 2 um and the rows
-# above and below, a repair of run F2's database took up 2,971 such nets and its route ran for over
-# half an hour
-set halo [expr {[$block getDbUnitsPerMicron] / 2}]
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbour_nets 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} {
-    continue
-  }
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x_min x_max neighbour
-    if {$x_max < [$box xMin] - $halo || $x_min > [$box xMax] + $halo} {
-      continue
-    }
-    foreach iterm [$neighbour getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
-      }
-      odb::dbWire_destroy [$net getWire]
-      incr neighbour_nets
-    }
-  }
-}
-puts "nets beside new or moved cells taken up: $neighbour_nets"
-
 # nets left without wires, here or by an earlier session, are routed again; an input pin is
 # reconnected so that the incremental global route takes the net as changed
 if {$route} {
@@ -184,7 +142,19 @@ if {$route} {
   # an incremental route from stored guides counts overflow that a fresh route of the same block has
   # not (596 against none in run G1, M4 and M6), so it is allowed here and the detailed route judges
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${output}_congestion.rpt
+
+  # the router finds access points only for the pins of nets that it routes, and stopped in its second
+  # pass on an untouched net that it had taken up beside a violation (DRT-1231, run G2, with the nets
+  # within 0.5 um of new cells already taken up), so every net is routed again from its guides
   if {$unrouted > 0} {
+    set taken_up 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr taken_up
+      }
+    }
+    puts "routed nets taken up for the detailed route: $taken_up"
     detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1
   }
 }
