@@ -26,6 +26,43 @@ stream = pya.Layout()
 stream.dbu = layout.dbu
 stream.create_cell(top).copy_tree(layout.cell(top))
 
+# the DEF reader applies a point's extension to the whole path, while the database extends each segment
+# by half the width at inner points, so a route ending in a short zero-extension tail came out up to
+# 6 nm short (run G1); each such path gets the boxes of its segments as the database has them
+def segment_boxes(path):
+    points = list(path.each_point())
+    half = path.width // 2
+    boxes = []
+    for index in range(len(points) - 1):
+        start, end = points[index], points[index + 1]
+        start_extension = path.bgn_ext if index == 0 else half
+        end_extension = path.end_ext if index == len(points) - 2 else half
+        if start.y == end.y:
+            low, high = sorted([(start.x, start_extension), (end.x, end_extension)])
+            boxes.append(pya.Box(low[0] - low[1], start.y - half, high[0] + high[1], start.y + half))
+        elif start.x == end.x:
+            low, high = sorted([(start.y, start_extension), (end.y, end_extension)])
+            boxes.append(pya.Box(start.x - half, low[0] - low[1], start.x + half, high[0] + high[1]))
+        else:
+            return []
+    return boxes
+
+
+patched = 0
+top_cell = stream.cell(top)
+for layer_index in stream.layer_indexes():
+    shapes = top_cell.shapes(layer_index)
+    additions = []
+    for shape in shapes.each(pya.Shapes.SPaths):
+        path = shape.path
+        half = path.width // 2
+        if path.num_points() > 2 and (path.bgn_ext < half or path.end_ext < half):
+            additions.extend(segment_boxes(path))
+            patched += 1
+    for box in additions:
+        shapes.insert(box)
+print(f"paths given their segments' boxes: {patched}")
+
 errors = 0
 allowed = re.compile(allow_empty)
 for cell in stream.each_cell():
