@@ -9,6 +9,7 @@ ROUTE_DB := $(BUILD_DIR)/5_2_route.odb
 ECO_SETUP_DB := $(BUILD_DIR)/5_3_eco_setup.odb
 ECO_HOLD_DB := $(BUILD_DIR)/5_4_eco_hold.odb
 ECO_DB := $(BUILD_DIR)/5_5_eco.odb
+SWAP_DB := $(BUILD_DIR)/5_6_swap.odb
 SHIFT_SDC ?= constraints/shift.sdc
 FINAL_DB := $(BUILD_DIR)/6_final.odb
 FINAL_GDS := $(BUILD_DIR)/6_final.gds
@@ -21,7 +22,7 @@ ROUTE_SETUP := $(BACKEND_SETUP) flow/route_setup.tcl
 BACKEND_CPUS ?=
 BACKEND_OPENROAD ?= $(if $(BACKEND_CPUS),taskset -c $(BACKEND_CPUS) )openroad -no_init -no_splash -exit
 
-.PHONY: cts hold grt grt_hold route eco finish signoff_views
+.PHONY: cts hold grt grt_hold route eco swap finish signoff_views
 
 cts: $(CTS_DB)
 hold: $(HOLD_DB)
@@ -29,6 +30,7 @@ grt: $(GRT_DB)
 grt_hold: $(GRT_SHIFT_SS_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
+swap: $(SWAP_DB)
 finish: $(FINAL_DB) $(FINAL_GDS)
 signoff_views: $(FINAL_DB) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
 
@@ -52,8 +54,10 @@ $(STAMPS)/eco_hold: $(ECO_SETUP_DB) stamps_always
 	@$(STAMP) $@ $(ECO_SETUP_DB) $(FUNC_SDC) flow/eco.tcl flow/extract.tcl $(ROUTE_SETUP)
 $(STAMPS)/eco_shift: $(ECO_HOLD_DB) stamps_always
 	@$(STAMP) $@ $(ECO_HOLD_DB) $(SHIFT_SDC) flow/eco.tcl flow/extract.tcl $(ROUTE_SETUP)
-$(STAMPS)/finish: $(ECO_DB) stamps_always
-	@$(STAMP) $@ $(ECO_DB) flow/finish.tcl flow/stream_gds.py $(ROUTE_SETUP)
+$(STAMPS)/swap: $(ECO_DB) stamps_always
+	@$(STAMP) $@ $(ECO_DB) $(BUILD_DIR)/objects/5_5_eco.spef $(FUNC_SDC) $(SHIFT_SDC) flow/eco_swap.tcl $(BACKEND_SETUP)
+$(STAMPS)/finish: $(SWAP_DB) stamps_always
+	@$(STAMP) $@ $(SWAP_DB) flow/finish.tcl flow/stream_gds.py $(ROUTE_SETUP)
 
 $(CTS_DB): $(STAMPS)/cts
 	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/4_1_cts.log flow/cts.tcl
@@ -93,6 +97,15 @@ $(ECO_HOLD_DB): $(STAMPS)/eco_hold
 $(ECO_DB): $(STAMPS)/eco_shift
 	ECO_CORNER=FF ECO_REPAIR=hold ECO_SDC=$(SHIFT_SDC) ECO_ROUTE=1 ECO_INPUT=5_4_eco_hold ECO_OUTPUT=5_5_eco \
 	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_5_eco.log flow/eco.tcl
+
+# hold remnants mended by swaps of threshold flavour: FF func, FF shift, then setup at SS takes back
+$(SWAP_DB): $(STAMPS)/swap
+	SWAP_CORNER=FF SWAP_SDC=$(FUNC_SDC) SWAP_CHECK=hold SWAP_INPUT=5_5_eco SWAP_OUTPUT=5_6_swap_func \
+	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_6_swap_func.log flow/eco_swap.tcl
+	SWAP_CORNER=FF SWAP_SDC=$(SHIFT_SDC) SWAP_CHECK=hold SWAP_INPUT=5_6_swap_func SWAP_OUTPUT=5_6_swap_shift \
+	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_6_swap_shift.log flow/eco_swap.tcl
+	SWAP_CORNER=SS SWAP_SDC=$(FUNC_SDC) SWAP_CHECK=setup SWAP_INPUT=5_6_swap_shift SWAP_OUTPUT=5_6_swap \
+	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_6_swap.log flow/eco_swap.tcl
 
 $(FINAL_DB) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMPS)/finish
 	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/6_finish.log flow/finish.tcl

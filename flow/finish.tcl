@@ -3,7 +3,7 @@ source flow/common.tcl
 source flow/backend_setup.tcl
 source flow/route_setup.tcl
 
-read_stage 5_5_eco
+read_stage 5_6_swap
 set block [ord::get_db_block]
 
 # every row filled, supplies of the fill joined to the grid
