@@ -18,7 +18,7 @@ FINAL_NETLIST := $(BUILD_DIR)/6_final.v
 BACKEND_SETUP := $(FLOW_SETUP) flow/common.tcl flow/backend_setup.tcl flow/corners.tcl flow/estimate.tcl
 ROUTE_SETUP := $(BACKEND_SETUP) flow/route_setup.tcl
 
-# eight threads (flow/backend_setup.tcl); BACKEND_CPUS (for example 8-13) pins them
+# eight threads (flow/backend_setup.tcl); BACKEND_CPUS (for example 0-7) pins them
 BACKEND_CPUS ?=
 BACKEND_OPENROAD ?= $(if $(BACKEND_CPUS),taskset -c $(BACKEND_CPUS) )openroad -no_init -no_splash -exit
 
