@@ -4,7 +4,7 @@ Outflow-DEC Clock Table
 
 This page holds the measured insertion delay and skew of every clock of the block, at each crossing
 between clocks and against each set_max_delay bound, as written by ``make clock_table`` in run
-``G1``.
+``G3``.
 
 Latency is counted from the clock port to a register clock pin, midway between early and late
 arrival, and skew is the spread of the latencies in a row. A crossing row holds the registers of
@@ -29,177 +29,177 @@ The SS figures are taken at 0.63 V and 100 C from ``6_final.odb``, with parasiti
      - Verdict
    * - clk_fs
      - 3497
-     - 273.8
-     - 319.6
-     - 294.8
-     - 45.8
+     - 259.1
+     - 313.8
+     - 286.9
+     - 54.7
      - latency 350, skew 80
      - ok
    * - clk_d2
      - 547
-     - 281.8
-     - 288.9
-     - 285.6
-     - 7.1
+     - 253.2
+     - 261.7
+     - 257.2
+     - 8.5
      - latency 420, working 390, skew 80
      - ok
    * - clk_d4
      - 1704
-     - 311.8
-     - 363.5
-     - 340.9
-     - 51.7
+     - 304.8
+     - 357.4
+     - 336.6
+     - 52.6
      - latency 420, working 390, skew 80
      - ok
    * - clk_reg
      - 93
-     - 164.4
-     - 221.1
-     - 189.3
-     - 56.7
+     - 169.2
+     - 222.0
+     - 194.9
+     - 52.7
      - skew 80
      - ok
    * - dfe_clk port
      - 1
-     - 322.0
-     - 322.0
-     - 322.0
+     - 315.8
+     - 315.8
+     - 315.8
      - -
      - latency 420, working 390
      - ok
    * - dfe_clk/clk_d4
      - 38
-     - 322.0
-     - 345.3
-     - 335.7
-     - 23.3
+     - 315.8
+     - 339.3
+     - 333.0
+     - 23.5
      - skew 80
      - ok
    * - clk_d4 side
      - 37
-     - 333.4
-     - 345.3
-     - 336.1
-     - 11.9
+     - 331.3
+     - 339.3
+     - 333.5
+     - 8.0
      - -
      - -
    * - clk_fs/clk_d2
      - 138
-     - 281.8
-     - 300.2
-     - 288.1
-     - 18.4
+     - 254.1
+     - 303.2
+     - 267.2
+     - 49.1
      - skew 80, lead 60
-     - ok (lead 3.8)
+     - ok (lead -13.8)
    * - clk_fs side
      - 69
-     - 281.8
-     - 300.2
-     - 290.5
-     - 18.4
+     - 271.6
+     - 303.2
+     - 276.5
+     - 31.6
      - -
      - -
    * - clk_d2 side
      - 69
-     - 283.1
-     - 288.6
-     - 285.7
-     - 5.6
+     - 254.1
+     - 260.6
+     - 257.8
+     - 6.5
      - -
      - -
    * - clk_fs/clk_d4
      - 1160
-     - 290.8
-     - 361.6
-     - 318.3
-     - 70.9
+     - 289.5
+     - 357.4
+     - 312.4
+     - 67.9
      - skew 80, lead 60
-     - ok (lead 54.9)
+     - ok (lead 46.4)
    * - clk_fs side
      - 773
-     - 290.8
-     - 319.6
-     - 304.5
-     - 28.8
+     - 289.5
+     - 313.8
+     - 300.6
+     - 24.3
      - -
      - -
    * - clk_d4 side
      - 387
-     - 332.9
-     - 361.6
-     - 345.7
-     - 28.8
+     - 304.8
+     - 357.4
+     - 335.9
+     - 52.6
      - -
      - -
    * - clk_d2/clk_d4
      - 144
-     - 284.1
-     - 346.2
-     - 312.9
-     - 62.0
+     - 253.2
+     - 340.2
+     - 295.5
+     - 86.9
      - skew 80
-     - ok
+     - MISSED
    * - clk_d2 side
      - 72
-     - 284.1
-     - 286.7
-     - 285.6
-     - 2.6
+     - 253.2
+     - 259.6
+     - 256.6
+     - 6.3
      - -
      - -
    * - clk_d4 side
      - 72
-     - 333.5
-     - 346.2
+     - 328.7
      - 340.2
-     - 12.7
+     - 334.3
+     - 11.4
      - -
      - -
    * - clk_d4 to clk_reg data
      - 32
-     - 138.6
-     - 198.7
-     - 156.6
+     - 145.0
+     - 167.9
+     - 155.1
      - -
      - bound 3616.9
      - ok
    * - clk_d4 to clk_reg synchronizer
      - 2
-     - 144.1
+     - 156.6
+     - 158.8
      - 157.7
-     - 150.9
      - -
      - bound 3616.9
      - ok
    * - clk_reg to clk_d4 data
      - 45
-     - 102.1
-     - 218.5
-     - 160.4
+     - 172.9
+     - 254.4
+     - 215.4
      - -
      - bound 3616.9
      - ok
    * - clk_reg to clk_d4 synchronizer
      - 1
-     - 232.6
-     - 232.6
-     - 232.6
+     - 271.3
+     - 271.3
+     - 271.3
      - -
      - bound 3616.9
      - ok
    * - rst_fs_n to clk_fs synchronizer
      - 1
-     - 69.3
-     - 69.3
-     - 69.3
+     - 55.9
+     - 55.9
+     - 55.9
      - -
      - bound 3616.9
      - ok
    * - rst_reg_n to clk_reg synchronizer
      - 1
-     - 57.5
-     - 57.5
-     - 57.5
+     - 62.8
+     - 62.8
+     - 62.8
      - -
      - bound 3616.9
      - ok
@@ -222,177 +222,177 @@ The FF figures are taken at 0.77 V and 0 C from ``6_final.odb``, with parasitics
      - Verdict
    * - clk_fs
      - 3497
-     - 174.7
-     - 206.8
-     - 188.7
+     - 168.8
+     - 200.8
+     - 183.5
      - 32.1
      - latency 350, skew 80
      - ok
    * - clk_d2
      - 547
-     - 181.3
-     - 187.3
-     - 184.2
-     - 6.0
+     - 162.2
+     - 168.9
+     - 165.2
+     - 6.6
      - latency 420, working 390, skew 80
      - ok
    * - clk_d4
      - 1704
-     - 196.3
-     - 236.6
-     - 221.9
-     - 40.3
+     - 192.1
+     - 234.3
+     - 218.9
+     - 42.3
      - latency 420, working 390, skew 80
      - ok
    * - clk_reg
      - 93
-     - 95.7
-     - 128.6
-     - 110.0
-     - 32.9
+     - 98.4
+     - 128.2
+     - 113.2
+     - 29.8
      - skew 80
      - ok
    * - dfe_clk port
      - 1
-     - 195.3
-     - 195.3
-     - 195.3
+     - 190.7
+     - 190.7
+     - 190.7
      - -
      - latency 420, working 390
      - ok
    * - dfe_clk/clk_d4
      - 38
-     - 195.3
-     - 228.2
-     - 220.9
-     - 32.9
+     - 190.7
+     - 224.5
+     - 218.5
+     - 33.8
      - skew 80
      - ok
    * - clk_d4 side
      - 37
-     - 219.7
-     - 228.2
-     - 221.6
-     - 8.5
+     - 217.6
+     - 224.5
+     - 219.2
+     - 6.8
      - -
      - -
    * - clk_fs/clk_d2
      - 138
-     - 180.1
-     - 192.6
-     - 185.1
-     - 12.4
+     - 163.0
+     - 193.1
+     - 171.8
+     - 30.2
      - skew 80, lead 60
-     - ok (lead 4.2)
+     - ok (lead -8.3)
    * - clk_fs side
      - 69
-     - 180.1
-     - 192.6
-     - 185.9
-     - 12.4
+     - 173.9
+     - 193.1
+     - 178.0
+     - 19.2
      - -
      - -
    * - clk_d2 side
      - 69
-     - 182.4
-     - 186.4
-     - 184.3
-     - 4.0
+     - 163.0
+     - 167.5
+     - 165.6
+     - 4.5
      - -
      - -
    * - clk_fs/clk_d4
      - 1160
-     - 186.1
-     - 234.0
-     - 203.1
-     - 47.9
+     - 183.9
+     - 234.3
+     - 199.0
+     - 50.4
      - skew 80, lead 60
-     - ok (lead 36.8)
+     - ok (lead 31.3)
    * - clk_fs side
      - 773
-     - 186.1
-     - 206.8
-     - 193.3
-     - 20.7
+     - 183.9
+     - 200.8
+     - 190.8
+     - 16.9
      - -
      - -
    * - clk_d4 side
      - 387
-     - 216.2
-     - 234.0
-     - 222.8
-     - 17.8
+     - 200.0
+     - 234.3
+     - 215.2
+     - 34.3
      - -
      - -
    * - clk_d2/clk_d4
      - 144
-     - 182.8
-     - 228.7
-     - 204.2
-     - 45.9
+     - 162.2
+     - 225.3
+     - 192.6
+     - 63.0
      - skew 80
      - ok
    * - clk_d2 side
      - 72
-     - 182.8
-     - 185.1
-     - 184.0
-     - 2.3
+     - 162.2
+     - 167.1
+     - 164.9
+     - 4.9
      - -
      - -
    * - clk_d4 side
      - 72
-     - 219.9
-     - 228.7
-     - 224.4
-     - 8.8
+     - 216.8
+     - 225.3
+     - 220.3
+     - 8.5
      - -
      - -
    * - clk_d4 to clk_reg data
      - 32
-     - 71.2
-     - 100.1
-     - 80.4
+     - 74.2
+     - 86.2
+     - 79.4
      - -
      - bound 3616.9
      - ok
    * - clk_d4 to clk_reg synchronizer
      - 2
-     - 73.8
-     - 76.7
-     - 75.3
+     - 77.0
+     - 80.3
+     - 78.7
      - -
      - bound 3616.9
      - ok
    * - clk_reg to clk_d4 data
      - 45
-     - 52.4
-     - 105.9
-     - 78.6
+     - 83.8
+     - 121.7
+     - 103.3
      - -
      - bound 3616.9
      - ok
    * - clk_reg to clk_d4 synchronizer
      - 1
-     - 114.5
-     - 114.5
-     - 114.5
+     - 129.2
+     - 129.2
+     - 129.2
      - -
      - bound 3616.9
      - ok
    * - rst_fs_n to clk_fs synchronizer
      - 1
-     - 34.5
-     - 34.5
-     - 34.5
+     - 27.6
+     - 27.6
+     - 27.6
      - -
      - bound 3616.9
      - ok
    * - rst_reg_n to clk_reg synchronizer
      - 1
-     - 30.0
-     - 30.0
-     - 30.0
+     - 31.7
+     - 31.7
+     - 31.7
      - -
      - bound 3616.9
      - ok

@@ -6,3 +6,6 @@ F1,c78ee40,"detailed route, full sign-off",24,52727,55.5,187.218 x 116.910,-11.3
 F2,3d0eafe,"detailed route, full sign-off",24,51943,55.3,187.218 x 116.910,-6.2,-6.2,-7.5,3543.2,-39.4,0,"router 0; deck clean but for stock-block rules","balanced tree of run C2; routed-database repair not in the database (its detailed route stopped); slew 141 pins over 0.32 ns; clk_fs/clk_d4 crossing skew 106.8 ps at SS"
 P2,9c90be5,placement repair,24,48120,53,187.218 x 116.910,17.4,0,,,,not routed,not routed,"lag group copies placed at their loads, placement wire estimate x1.1; SS, ideal clocks"
 G1a,a7d22c8,"detailed route, full sign-off",24,52060,55.4,187.218 x 116.910,13.7,0,1.1,3547.6,-27.7,0,"routing check 20,791 markers, deck 12,832; 5 M2 wire ends missing from the GDS","first sign-off of run G1: the repair sessions wrote the block after extracting it in memory, which dropped the router's patches; shift hold missed on register-port data inputs that OpenROAD leaves untimed under scan_en = 1"
+G2a,a7fdf5f,"detailed route, full sign-off",24,,,187.218 x 116.910,,,,,-4.0,0,"routing, deck and LVS clean; no GDS wire missing","first sign-off of run G2: repair margins restored, the repair's detailed route from every net's guides, short wire ends streamed as segment boxes; shift hold -4.0 and -1.4 ps at FF on 2 register-port endpoints; stale pending rows failed"
+G2,07b104f,"detailed route, threshold swaps, full sign-off",24,52142,55.44,187.218 x 116.910,15.8,0,3.1,,3.1,0,"routing, deck and LVS clean","SIGNOFF PASS; 449 hold swaps to a slower Vt at FF in both modes; build reused by content stamps in a new clone; database and report lost before the record was committed (Run G2: repair of the routed block and its sign-off)"
+G3,394625b,"clean build, full sign-off",24,52109,55.30,187.218 x 116.910,61.4,0,0.006,3554.1,0.006,0,"routing, deck and LVS clean","SIGNOFF PASS from an empty build folder in 92 min; own clock table missed the clk_d2/clk_d4 crossing skew at SS (86.9 ps against 80)"
