@@ -59,61 +59,6 @@ switch $repair {
     set skew_buffers [balance_crossings clk_fs_eco_skew {}]
     puts "clk_fs crossing delay buffers on extraction: $skew_buffers"
 
-    # the half-band hand-off came out at 86.9 ps of skew at SS against 80 (run G3, clk_d2 side 253 to
-    # 260 ps, clk_d4 side 329 to 340 ps), so its clk_d2 registers are delayed toward the latest clk_d4
-    # register of that crossing in the same way as the clk_fs ones
-    set hand_off [crossing_registers clk_d2 clk_d4]
-    set d2_pins [dict get $hand_off clk_d2]
-    set d4_latest 0
-    foreach pin [dict get $hand_off clk_d4] {
-      set latency [clock_latency [get_pins $pin]]
-      if {$latency ne "" && $latency > $d4_latest} {
-        set d4_latest $latency
-      }
-    }
-    set d2_goal [expr {$d4_latest - $crossing_skew_goal}]
-    set d2_limit [expr {$target_latency(divided) - $skew_limit_margin}]
-    puts [format "clk_d4 crossings: %d clk_d2 registers, latest clk_d4 at %.1f ps, clk_d2 goal %.1f ps" \
-      [llength $d2_pins] $d4_latest $d2_goal]
-    set d2_buffers 0
-    set dbu [$block getDbUnitsPerMicron]
-    for {set pass 0} {$pass < $skew_passes} {incr pass} {
-      set short [dict create]
-      foreach pin $d2_pins {
-        set latency [clock_latency [get_pins $pin]]
-        if {$latency eq ""} {
-          continue
-        }
-        set need [expr {$d2_goal - $latency}]
-        set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-        if {$need >= $skew_coarse_need && $latency + $need <= $d2_limit} {
-          dict lappend short [list $net $skew_coarse_buffer] $pin
-        } elseif {$need >= $skew_fine_need && $latency + $skew_fine_delay <= $d2_limit} {
-          dict lappend short [list $net $skew_fine_buffer] $pin
-        }
-      }
-      if {[dict size $short] == 0} {
-        break
-      }
-      dict for {key pins} $short {
-        lassign $key net cell
-        set x 0.0
-        set y 0.0
-        foreach pin $pins {
-          set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getBBox]
-          set x [expr {$x + [$box xMin] / double($dbu)}]
-          set y [expr {$y + [$box yMin] / double($dbu)}]
-        }
-        insert_buffer -buffer_cell $cell -net $net -load_pins [get_pins $pins] \
-          -location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]] \
-          -buffer_name clk_d2_eco_skew_$d2_buffers -net_name clk_d2_eco_skew_$d2_buffers
-        incr d2_buffers
-      }
-      sta::worst_slack_cmd max
-      puts "clk_d2 crossing skew pass $pass: [dict size $short] buffers"
-    }
-    puts "clk_d2 crossing delay buffers on extraction: $d2_buffers"
-
     # a route of a few nets here costs a whole detailed route (its first pass reached 10% in 3 minutes,
     # as the block's first route did), so slew is mended first by the driver's fast flavour, which has
     # the same footprint and needs no new wire, and setup by swaps of the same footprint
