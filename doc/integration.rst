@@ -42,55 +42,97 @@ between core and die edge holds no cells.
 Pins
 ====
 
-The 296 signal pins lie on the die edge and are 0.024 um wide. Each group is
-placed within the span in the table, and the abstract LEF gives the exact
-position and layer of each pin. The south edge has no pins.
+The 296 signal pins lie on the west, east and north edges of the die, and
+the south edge has no pins. Pins are placed at floorplan and do not move in
+later stages. The figures in this section are read from the floorplan
+database of run G3, and the abstract LEF of that run holds the same pins.
+Each pin has the minimum width of its layer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 50 25 15
+
+   * - Layer
+     - Edges
+     - Width along the edge (um)
+     - Depth into the die (um)
+   * - M4
+     - west, east
+     - 0.024
+     - 0.084
+   * - M5
+     - north
+     - 0.024
+     - 0.084, and 0.5 for ``clk_fs``
+   * - M6
+     - west, east
+     - 0.032
+     - 0.069
+
+The floorplan gives each group a region of its edge and two layers, M4 and
+M6 on the sides and M5 and M7 on the north. The pin placer put each group
+on one of those layers and packed it into a small part of its region, with
+side pins 0.192 um apart. The span in the table runs from the outer edge of
+the first pin of a group to that of its last, and the abstract LEF gives
+the exact position and layer of each pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 20 20 12
 
    * - Edge
      - Ports
-     - Span along the edge (um)
-     - Layers
+     - Span occupied (um)
+     - Region allowed (um)
+     - Layer
    * - west
      - ``mod_i_sample``, ``mod_i_dither``, ``mod_i_loop``
+     - y 61.97 to 74.86
      - y 61.92 to 116.69
-     - M4, M6
+     - M4
    * - west
      - ``mod_d4_phase``
+     - y 59.52 to 59.55
      - y 57.15 to 61.92
-     - M4, M6
+     - M6
    * - west
      - ``mod_q_sample``, ``mod_q_dither``, ``mod_q_loop``
+     - y 44.16 to 57.06
      - y 2.38 to 57.15
-     - M4, M6
+     - M6
    * - east
      - ``dfe_i``
+     - y 65.62 to 68.90
      - y 65.49 to 113.12
-     - M4, M6
+     - M4
    * - east
      - ``dfe_clk``, ``dfe_valid``
+     - y 59.33 to 59.55
      - y 53.58 to 65.49
-     - M4, M6
+     - M6
    * - east
      - ``dfe_q``
+     - y 50.26 to 53.54
      - y 5.95 to 53.58
-     - M4, M6
+     - M4
    * - north
      - ``clk_reg``, ``rst_fs_n``, ``rst_reg_n``, ``reg_*``,
-       ``tune_state``, ``test_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``
+       ``tune_state``, ``test_mode``, ``scan_out``
+     - x 93.65 to 113.26
      - x 9.47 to 170.44
-     - M5, M7
+     - M5
    * - north
-     - ``clk_fs``, 0.5 um deep
+     - ``scan_in``, ``scan_en``
+     - x 167.18 to 170.28
+     - x 9.47 to 170.44
+     - M5
+   * - north
+     - ``clk_fs``
+     - x 187.34 to 187.37
      - about 2 um west of the northeast corner
      - M5
 
-The supply pins ``VDD`` and ``VSS`` are the M7 straps of the block (see
-`Power grid`_).
+No signal pin is on M7. The supply pins ``VDD`` and ``VSS`` are the M7
+straps of the block (see `Power grid`_).
 
 
 Layers and obstructions
@@ -113,22 +155,32 @@ M9.
      - supply rails, routing
      - none
    * - M3, M4
-     - routing, macro pins and side pins on M4
+     - routing, macro pins, and the pins of ``mod_i_*``, ``dfe_i`` and
+       ``dfe_q`` on M4
      - none
    * - M5, M6
-     - routing, supply straps, macro grid on M5, north pins on M5, side
-       pins on M6
+     - routing, supply straps, macro grid on M5, all north pins on M5, and
+       the pins of ``mod_q_*``, ``mod_d4_phase``, ``dfe_clk`` and
+       ``dfe_valid`` on M6
      - none
    * - M7
-     - routing, supply straps that are the supply pins, north pins
+     - routing, supply straps that are the supply pins
      - vias onto the supply straps
    * - M8, M9
      - unused
      - routing and supply straps
 
-The abstract LEF obstructs M1 to M7 and the threshold-voltage implant layers
-over the whole die. The top therefore crosses the block on M8 and M9 and
-reaches each signal pin from outside the die on the layer of that pin.
+The abstract LEF is written by ``write_abstract_lef -bloat_occupied_layers``
+(``flow/views.tcl``). Every layer that the block uses, M1 to M7 and the
+threshold-voltage implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP), is
+obstructed by one and the same rectangle, the bounding box of all shapes in
+the block. It spans the die from x 0 to 189.378 um, and in y from the lowest
+routed wire in the margin below the core up to the die edge at 119.070 um.
+Its lower edge moves with the routing of each run, and lies at y 0.133 um in
+the views of run G3. The strip of the die below it is not obstructed, so a
+top that keeps its own routing off the whole outline must add a blockage
+there. The top crosses the block on M8 and M9 and reaches each signal pin
+from outside the die on the layer of that pin.
 
 
 Clocks
@@ -212,9 +264,12 @@ therefore be clocked at the top-level latency to the ``clk_fs`` pin plus the
 clk_fs insertion delay of the block. An earlier or later modulator clock
 moves time between the sample inputs and the dither outputs one for one.
 The same holds for the register bus against the clk_reg latency. The
-Liberty views carry no clock tree path for clk_fs and no latency for
-``dfe_clk`` (see `Hand-off views`_), so the top-level clock tree and timing
-must take both from the Clock Table.
+latencies of the Clock Table serve this balancing of the top-level clock
+tree. The arcs of the Liberty views start at the clock pins and already
+include the insertion delay of the block, so a top that times the block
+with them must not add the Clock Table's latency again. The only latency
+that the views lack is that of ``dfe_clk`` at its port, which the top takes
+from the Clock Table (see `Hand-off views`_).
 
 
 Port budgets
@@ -456,8 +511,8 @@ and out (see `Port budgets`_).
 
 The scan flops have only an inverted output, so a chain inverts its data
 once per flop. The table is taken from ``build/outflow_dec/scan_chains.tsv``,
-which the scan stitch of the flow writes, and its lengths are those of run
-G1 (the same as run F2). The order of the flops is in ``build/outflow_dec/scan_order.txt``.
+which the scan stitch of the flow writes, and its lengths are those of runs
+F2 to G3. The order of the flops is in ``build/outflow_dec/scan_order.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -528,20 +583,86 @@ database where that is not built yet.
      - ``6_final_func.sdc``, ``6_final_shift.sdc``
      - constraints of the functional and the shift mode
 
-The SDC files are copies of the block constraints. They name pins inside
-the block and serve timing with the netlist and SPEF. They also read the
-procedure ``at_mean_arrival`` from the installed ``signoff`` command, which
-another timing tool must be given.
+The SDC files are unchanged copies of ``constraints/func.sdc`` and
+``constraints/shift.sdc``. Each holds the clocks of its mode, the case
+analysis of ``test_mode`` and ``scan_en``, the derates, the drivers and
+loads, the port budgets and the reset bounds, and the functional file also
+holds the exceptions of the clk_reg handshake and of the snapshot bus. They
+name pins inside the block, so they serve timing of the block with its
+netlist and SPEF. Both files begin by sourcing ``/opt/signoff/sdc.tcl``,
+which is installed with the ``signoff`` command and is part of neither the
+repository nor the views. Its procedure ``at_mean_arrival`` gives each port
+budget on a clock its reference, the clock and the register clock pin
+nearest the mean latency of that clock (``-clock`` and ``-reference_pin``),
+and it measures that latency through the Tcl interface of OpenSTA. The files
+therefore load only in OpenROAD or OpenSTA where that file is installed. For
+any other tool, each call of ``at_mean_arrival`` must be replaced by the
+clock and reference pin that it returns on the final database.
 
 Each Liberty file is written by ``write_timing_model`` in a session with its
 corner alone, because with several corners loaded the fast model takes the
 slow clock-to-output. The constraints for it are the functional SDC without
 its driving cells, since the tool would count the driver of a port into
-each arc and the top adds its driver again. The models are nominal. They
-carry no derate, so the top applies one, and one clock-to-output table
-serves early and late. They have no clock tree path for clk_fs and no
-latency from clk_fs to ``dfe_clk``, which the top takes from the Clock
-Table. No TT model and no shift-mode model is built.
+each arc and the top adds its driver again. The tool leaves out
+``set_timing_derate``, so the models carry neither the 5% on-chip variation
+nor the 10% derate of the macros, and one clock-to-output table serves
+early and late. The top applies its own derate to the arcs of the block. No
+TT model and no shift-mode model is built.
+
+The tool relates an arc to the port where its clock is defined. For the
+models, clk_d2 and clk_d4 are defined at the ``clk_fs`` port as well as at
+the bypass muxes, so every arc of the clk_fs family is related to
+``clk_fs``. The table gives the arcs of the views of run G3 at both
+corners. Each arc starts at the clock pin and so includes the insertion
+delay of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - Ports
+     - Related pin
+     - Arcs
+   * - ``mod_*_sample``, ``mod_*_dither``, ``mod_d4_phase``, ``rst_fs_n``,
+       ``scan_in[9:0]``, ``scan_out[9:0]``
+     - ``clk_fs``
+     - each arc three times, with equal values
+   * - ``mod_*_loop``, ``tune_state``, ``dfe_i``, ``dfe_q``, ``dfe_valid``,
+       ``scan_in[14:10]``, ``scan_out[14:10]``
+     - ``clk_fs``
+     - once each, at the clk_fs period
+   * - ``reg_*``, ``rst_reg_n``, ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_reg``
+     - once each
+   * - ``dfe_clk``
+     - ``dfe_clk``
+     - one rising and one falling arc, related to the port itself, with
+       values down to about -1.8 ns
+   * - ``clk_reg``
+     - none
+     - a clock tree path, 142 to 211 ps at SS
+
+A top that reads the models must do the following:
+
+1. Time the ports of the divided clocks over their own periods. Their arcs
+   are related to ``clk_fs``, so the top would otherwise check them over
+   one clk_fs cycle. It sets a multicycle path of 4 for setup and 3 for
+   hold, in clk_fs cycles, on the clk_d4 ports (loop codes, ``tune_state``,
+   the DFE outputs and scan chains 11 to 14) and of 2 and 1 on scan chain
+   10, or it times these ports against divided clocks of its own.
+2. Leave out the arcs of ``dfe_clk``. OpenSTA warns STA-1212 (timing group
+   from output port) when it reads them and drops them. No arc leads from
+   ``clk_fs`` to ``dfe_clk``, so the top defines ``dfe_clk`` at the pin of
+   the block as a clock divided by 4 from ``clk_fs``, sets its delay behind
+   the ``clk_fs`` pin to the latency in the row ``dfe_clk`` port of the
+   Clock Table, and times the DFE outputs against it.
+3. Add no latency of the Clock Table to the other arcs, since they already
+   include the insertion delay (see `Insertion delay`_).
+
+The area of the cell in each Liberty file is that of the standard cells
+and macros of the netlist (11,841.047 um2 in the views of run G3), not of
+the outline, and is about half of the 22,549 um2 of the die. A top must
+take the outline for floorplanning from the abstract LEF.
 
 ``make liberty_compare`` checks each model against the block. For each
 corner it times the finished database flat with its SPEF and the functional
@@ -558,9 +679,10 @@ comparison flags ``reg_rdata[0]`` scaled by 1.05 in the SS model. Sign-off
 at the top level does not hold the Liberty of a block against its layout,
 so this comparison is the only check of the models.
 
-The two macro types have a typical timing view only. Their delays carry the
-10% derate at all corners, so the Liberty views, the comparison and all
-timing figures through a macro are estimates.
+The two macro types have a typical timing view only, so the Liberty views,
+the comparison and all timing figures through a macro are estimates. The
+constraints of the block derate the macros by 10% at every corner (see
+`Clocks`_).
 
 
 Analyses at hand-off
@@ -603,10 +725,11 @@ The measured outcome of each is in `Measured figures`_.
 Measured figures
 ================
 
-Run G1 is the closure run of commits 9c90be5 to a7d22c8 and its first
-sign-off, recorded in Run G1: closure of the routed block. That sign-off
-ended in SIGNOFF FAIL with the misses listed in ``signoff/pending``, so the
-block is not signed off, and the figures below are of that database.
+Run G3 is a ``make signoff`` from an empty build folder on commit 394625b,
+recorded in Run G3: clean build and sign-off. Sign-off ended in SIGNOFF
+PASS. The project's clock table missed the clk_d2/clk_d4 crossing skew at
+SS, so the block is not signed off, and the figures below are of that
+database.
 
 .. list-table::
    :header-rows: 1
@@ -616,52 +739,50 @@ block is not signed off, and the figures below are of that database.
      - Value
      - Run
    * - setup, func
-     - +13.7 ps at SS, +270.7 ps at TT, +359.3 ps at FF
-     - G1 sign-off
+     - +61.4 ps at SS, +303.3 ps at TT, +359.6 ps at FF
+     - G3 sign-off
    * - hold, func
-     - +17.6 ps at SS, +11.6 ps at TT, +1.1 ps at FF
-     - G1 sign-off
+     - +19.5 ps at SS, +9.0 ps at TT, +0.006 ps at FF
+     - G3 sign-off
    * - setup, shift
-     - +3547.6 ps
-     - G1 sign-off
+     - +3554.1 ps
+     - G3 sign-off
    * - hold, shift
-     - -12.7, -18.7 and -27.7 ps at SS, TT and FF (register-port data
-       inputs, missed)
-     - G1 sign-off
+     - +19.5, +9.0 and +0.006 ps at SS, TT and FF
+     - G3 sign-off
    * - slew
-     - met, worst 0.317 ns against 0.32 ns at SS
-     - G1 sign-off
+     - met, worst 0.298 ns against 0.32 ns at SS, clock slew 39.5 ps
+     - G3 sign-off
    * - insertion delay and skew
-     - Outflow-DEC Clock Table
-     - G1
+     - Outflow-DEC Clock Table (clk_d2/clk_d4 crossing 86.9 ps at SS,
+       missed)
+     - G3
    * - power, bench workload
-     - 49.2 mW at SS (about 78 mA per rail), an estimate since it includes
+     - 48.5 mW at SS (about 77 mA per rail), an estimate since it includes
        the macros' stated power (36.0 mW)
-     - G1 sign-off
+     - G3 sign-off
    * - static IR drop, worst rail
-     - 1.13% (7.1 mV)
-     - G1 sign-off
+     - 1.13% (7.11 mV) on VSS, 1.09% on VDD
+     - G3 sign-off
    * - share of the drop left to the chip
      - 2.5% less 1.13%, or 1.37% (8.6 mV)
-     - from G1
+     - from G3
    * - DRC
-     - 12,832 markers in judged rules, from router patches dropped by the
-       repair stage (see the run record); 19,169 markers in rules that
-       stock blocks break, not judged; 46 of 228 windows checked
-     - G1 sign-off
+     - no marker in judged rules; 19,149 markers in rules that stock
+       blocks break, not judged; 46 of 228 windows checked
+     - G3 sign-off
    * - LVS
-     - 5 M2 wire ends missing from the GDS; pins and ports otherwise on
-       their nets
-     - G1 sign-off
+     - clean (metal and vias traced to the cells' pins, no devices)
+     - G3 sign-off
    * - routing
-     - 20,791 router markers, from the same dropped patches
-     - G1 sign-off
+     - no router violation, no open or short
+     - G3 sign-off
    * - instances
-     - 52,060 standard cells, 5,892 taps, 18 macros
-     - G1
+     - 52,109 standard cells, 5,892 taps, 18 macros
+     - G3
    * - scan chain lengths
      - table in `Scan`_
-     - G1
+     - G3
    * - Liberty against the block
      - 49 figures over 5 ps at SS and 36 at FF, 12 missing at each
-     - V1
+     - V1, and G4

@@ -668,11 +668,9 @@ register. The sets are traced through the netlist, since a search of the
 worst timing paths missed a group of snapshot registers whose slack ranked
 low (run F2). The clk_d2/clk_d4 half-band crossing is held to the same
 80 ps as the clk_fs crossings, because its hold margin rests on the same
-skew. The clk_d2 tree ends about 80 ps before the clk_d4 tree at SS, so
-the repair stage on the routed database also delays the clk_d2 registers
-of this crossing toward the latest clk_d4 register less 65 ps, with the
-same buffers and within the divided-clock limit. Run G3, built before that
-step existed, measured 86.9 ps at SS on this crossing.
+skew. The clk_d2 tree ends about 80 ps before the clk_d4 tree at SS, and
+no step balances this crossing, so it meets its target only where the
+placement allows (62.0 ps in run G1, 86.9 ps in run G3).
 
 Clock gates with more than 16 registers, and clk_fs gates whose registers
 spread more than 40 um, are split by location before the tree, so that each

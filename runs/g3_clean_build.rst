@@ -37,12 +37,30 @@ crossings. The clk_d2 tree (253 to 262 ps at SS) is 80 ps shorter than
 the clk_d4 tree (305 to 357 ps), and a new placement moves the clk_d4
 side by some ps, so the crossing fell either side of its target.
 
-Fix, run G4: the setup session of the repair on the routed database
-(``flow/eco.tcl``, commit 63f5c3d) now delays the 72 clk_d2 registers of
-that crossing toward the latest clk_d4 register less the crossing goal of
-65 ps, with the same buffers as the clk_fs crossings. On G3's routed
-database it found the latest clk_d4 register of the crossing at 338.7 ps
-(goal 273.7 ps) and placed 24 buffers in two passes.
+Run G4 (commit 63f5c3d) tried a fix in the setup session of the repair
+on the routed database (``flow/eco.tcl``). It delayed the 72 clk_d2
+registers of the crossing toward the latest clk_d4 register less the
+crossing goal of 65 ps, with the buffers of the clk_fs crossings. On G3's
+routed database it found the latest clk_d4 register at 338.7 ps (goal
+273.7 ps) and placed 24 buffers in two passes. The clock table then
+read 70.2 ps at SS and 52.9 ps at FF on this crossing, but sign-off
+failed:
+
+.. code-block:: text
+
+   FAIL  routing      fail opens: 32 of 53329 signal nets open: clk_d2_eco_skew_016275
+         (u_halfband_d2_i.pair_out[18]$_SDFFE_PP0N_/CLK on M1 at 174.231 85.718 um does not
+         reach u_halfband_d2_i.pair_out[0]$_SDFFE_PP0N_/CLK) ... and 27 more
+   FAIL  slack        fail hold/func/FF: -0.001304 ns, u_retune.data_word[0][2]$_SDFFCE_PN0P_/QN
+         to u_retune.state_valid[0]$_DFFE_PP_/SI; 1 of 13077 endpoints miss
+   SIGNOFF FAIL outflow_dec (not signed off): 23 passed; failed: routing, lvs, parasitics, slack
+
+The repair's last session counted these nets among the 612 to route and
+took up every wire before its detailed route, yet the new clock leaf nets
+came out with pin patches only. The cause was not found, so commit ae31998 takes the step back, and the flow is
+again that of run G3. The clk_fs crossing buffers of the same stage have
+never been placed in a run (0 in G3 and G4), so they may share the fault.
+The clock table figures of G4 were measured with those nets partly open.
 
 Figures of G3
 -------------
@@ -100,8 +118,8 @@ Figures of G3
 The hold figure at FF, +0.006 ps, is met but has no margin. Its path is a
 scan input, ``u_retune.data_word[0][2]`` to the SI pin of
 ``u_retune.state_valid[0]``, which the flow repairs with ``scan_en`` free
-at a 5 ps margin on its own extraction, so the flow's figure and
-sign-off's differ by about 5 ps here.
+at a 5 ps margin on its own extraction. The flow's figure for this path
+was not compared with sign-off's.
 
 Worst path per clock, extracted (G3 sign-off):
 
@@ -125,5 +143,7 @@ Worst path per clock, extracted (G3 sign-off):
 The clk_fs setup path at SS is the post-filter's last carry chain again,
 as in run P1, and no longer the lag-array dither fanout of runs F2 to G2.
 
-Not done in this run: the Liberty comparison (``make liberty_compare``)
-on this database, and the release checks.
+The Liberty comparison ran on G4's database (which differs from G3's only
+by the repair): 49 figures over 5 ps at SS and 36 at FF, 12 missing at
+each, as in run V1. Not done: the Liberty comparison on G3's own
+database, and the release checks.

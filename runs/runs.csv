@@ -9,3 +9,4 @@ G1a,a7d22c8,"detailed route, full sign-off",24,52060,55.4,187.218 x 116.910,13.7
 G2a,a7fdf5f,"detailed route, full sign-off",24,,,187.218 x 116.910,,,,,-4.0,0,"routing, deck and LVS clean; no GDS wire missing","first sign-off of run G2: repair margins restored, the repair's detailed route from every net's guides, short wire ends streamed as segment boxes; shift hold -4.0 and -1.4 ps at FF on 2 register-port endpoints; stale pending rows failed"
 G2,07b104f,"detailed route, threshold swaps, full sign-off",24,52142,55.44,187.218 x 116.910,15.8,0,3.1,,3.1,0,"routing, deck and LVS clean","SIGNOFF PASS; 449 hold swaps to a slower Vt at FF in both modes; build reused by content stamps in a new clone; database and report lost before the record was committed (Run G2: repair of the routed block and its sign-off)"
 G3,394625b,"clean build, full sign-off",24,52109,55.30,187.218 x 116.910,61.4,0,0.006,3554.1,0.006,0,"routing, deck and LVS clean","SIGNOFF PASS from an empty build folder in 92 min; own clock table missed the clk_d2/clk_d4 crossing skew at SS (86.9 ps against 80)"
+G4,63f5c3d,"routed-database repair, full sign-off",24,,,187.218 x 116.910,,,-1.3,,-1.3,0,"32 new clock leaf nets open","G3 rebuilt from its routed database with the clk_d2 hand-off registers delayed (24 buffers): clk_d2/clk_d4 skew 70.2 ps at SS, but SIGNOFF FAIL on the open nets and hold at FF; taken back in ae31998"

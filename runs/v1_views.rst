@@ -1,11 +1,12 @@
 Run V1: hand-off views and the Liberty comparison
 =================================================
 
-``make views`` on the database that run G1's first sign-off judged writes the abstract LEF,
-Liberty for SS and for FF, SPEF for each corner and the SDC of each mode.
-``make liberty_compare`` then times port paths of each interface in each
-Liberty model and in the block itself. The SRAM macros have typical timing
-only, so every figure here is an estimate.
+``make views``, which ``make signoff`` ran in run G1's first sign-off
+(commit a7d22c8), writes the abstract LEF, Liberty for SS and for FF, SPEF
+for each corner and the SDC of each mode from the database that this
+sign-off judged. ``make liberty_compare`` then times port paths of each
+interface in each Liberty model and in the block itself. The SRAM macros
+have typical timing only, so every figure here is an estimate.
 
 Models
 ------
@@ -34,7 +35,9 @@ Comparison
 the corner, func constraints) in one session, and a one-cell wrapper of
 the model with the same clocks, drivers, 10 fF loads and derates in
 another. The bound is 5 ps. Worst port of each group, in ps (block, model,
-difference), on the database of run G1 before its last repair:
+difference), on that same database. The later repair of commit 643eec7 did
+not reach finishing, so the final database was still the one that the
+sign-off judged:
 
 .. list-table::
    :header-rows: 1

@@ -48,16 +48,21 @@ stamps, and run G3 (commit 394625b, the same flow) ended in SIGNOFF PASS
 from an empty build folder, with the own scan shift, reset and threshold
 checks passing. The block is not signed off, because in G3 the own clock
 table found the clk_d2/clk_d4 crossing skew at 86.9 ps at SS against
-80 ps. Commit 63f5c3d balances that crossing on the routed database. Open:
+80 ps. A balancing step for that crossing on the routed database (run
+G4) left its 32 new clock leaf nets open after the detailed route, so it
+was taken back. Open:
 
-- the clk_d2/clk_d4 crossing skew of run G3, until a run of 63f5c3d or
-  later meets it;
+- the clk_d2/clk_d4 crossing skew (86.9 ps at SS in run G3), which has no
+  balancing step that holds through routing;
 - the Liberty views (`liberty_compare` in `signoff/pending`), which
   `write_timing_model` writes without on-chip variation, with one
   clock-to-output table and without the latency of `dfe_clk`, so that
-  `make liberty_compare` fails (50 figures over 5 ps at SS and 36 at FF,
-  12 missing at each, run V1 on the G2 database);
-- hold at FF is met by only 0.006 ps in G3.
+  `make liberty_compare` fails (49 figures over 5 ps at SS and 36 at FF,
+  12 missing at each, in run V1 and again on the database of run G4);
+- hold at FF on one scan input of `u_retune` (`data_word[0][2]` to the SI
+  pin of `state_valid[0]`), met by 0.006 ps in run G3 and missed by 1.3 ps
+  in run G4; the flow repairs hold to a 5 ps margin on its own extraction,
+  and its figure for this path was not compared with sign-off's.
 
 The project's own checks run in CI on the placement and, under
 `make signoff`, on the final database, each beside a bad input that it must
@@ -103,8 +108,7 @@ to `6_final`). Global route repairs slew, capacitance and setup at SS and
 hold at SS, then hold at FF in func mode and at FF and SS in shift mode,
 each in a session of its own (`5_1_grt` to `5_1_grt_shift_SS`). The repair
 on the routed database (`flow/eco.tcl`) rebalances the clk_fs crossing
-registers and the clk_d2 registers of the half-band hand-off on extracted
-parasitics, mends slew and setup at SS by swaps of
+registers on extracted parasitics, mends slew and setup at SS by swaps of
 the same footprint, adds hold buffers at FF in both modes with `scan_en`
 free, and routes the block again in detail from its guides. The swap stage
 (`flow/eco_swap.tcl`) then moves cells of hold paths within 10 ps to a
