@@ -52,8 +52,9 @@ table found the clk_d2/clk_d4 crossing skew at 86.9 ps at SS against
 G4) left its 32 new clock leaf nets open after the detailed route, so it
 was taken back. Open:
 
-- the clk_d2/clk_d4 crossing skew (86.9 ps at SS in run G3), which has no
-  balancing step that holds through routing;
+- the clk_d2/clk_d4 crossing skew (86.9 ps at SS in run G3, `clock_table`
+  in `signoff/pending`), which has no balancing step that holds through
+  routing;
 - the Liberty views (`liberty_compare` in `signoff/pending`), which
   `write_timing_model` writes without on-chip variation, with one
   clock-to-output table and without the latency of `dfe_clk`, so that
