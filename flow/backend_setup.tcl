@@ -56,3 +56,8 @@ set skew_fine_need 8
 set skew_fine_delay 18
 set skew_passes 8
 set working_crossing_lead 60
+# the earlier divided clock of the half-band hand-off is delayed at its root by a buffer of about
+# 22 ps at SS (the coarse buffer above) a pass; the working limit is kept with this much room
+set handoff_root_buffer BUFx2_ASAP7_75t_L
+set handoff_root_delay 25
+set handoff_passes 4

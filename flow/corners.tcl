@@ -222,3 +222,51 @@ proc balance_crossings {prefix refresh} {
   }
   return $buffers
 }
+
+# the earlier divided clock of a crossing between two divided clocks is delayed at its root, one buffer
+# a pass, while the spread over the crossing registers of both exceeds the goal by a fine step and the
+# earlier clock's latest crossing register stays within the working limit; refresh brings the
+# parasitics up to date after each pass
+proc delay_divided_root {early late root_cell prefix refresh} {
+  global crossing_skew_goal working_latency skew_fine_need handoff_root_buffer handoff_root_delay handoff_passes
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set registers [crossing_registers $early $late]
+  set buffers 0
+  for {set pass 0} {$pass < $handoff_passes} {incr pass} {
+    sta::worst_slack_cmd max
+    set early_min 1e9
+    set early_max 0
+    set late_max 0
+    foreach {clock pins} $registers {
+      foreach pin $pins {
+        set latency [clock_latency [get_pins $pin]]
+        if {$latency eq ""} {
+          continue
+        }
+        if {$clock eq $early} {
+          set early_min [expr {min($early_min, $latency)}]
+          set early_max [expr {max($early_max, $latency)}]
+        } else {
+          set late_max [expr {max($late_max, $latency)}]
+        }
+      }
+    }
+    set need [expr {$late_max - $early_min - $crossing_skew_goal}]
+    puts [format "%s/%s crossing pass %d: %s side %.1f to %.1f ps, %s side latest %.1f ps, %.1f ps short of the goal" \
+      $early $late $pass $early $early_min $early_max $late $late_max $need]
+    if {$need < $skew_fine_need || $early_max + $handoff_root_delay > $working_latency(divided)} {
+      break
+    }
+    set root_pin [get_pins $root_cell/Y]
+    set net [get_full_name [get_nets -of_objects $root_pin]]
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    set box [[sta::sta_to_db_inst [get_cells $root_cell]] getBBox]
+    set x [expr {[$box xMax] / double($dbu) + 1.0}]
+    set y [expr {[$box yMin] / double($dbu)}]
+    insert_buffer -buffer_cell $handoff_root_buffer -net $net -load_pins $loads -location [list $x $y] \
+      -buffer_name ${prefix}_$buffers -net_name ${prefix}_$buffers
+    incr buffers
+    eval $refresh
+  }
+  return $buffers
+}

@@ -289,6 +289,16 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_latency -clocks [all_clocks] > $report_dir/4_1_cts_latency_pre_repair.txt
 
+# the half-band hand-off: the clk_d2 tree (547 registers) is shallower than clk_d4's, whose registers
+# sit behind the bank clock gates, and run G3 read its crossing at 86.9 ps at SS after routing (clk_d2
+# side 253 to 260 ps, clk_d4 side 329 to 340 ps); the whole clk_d2 tree is delayed at its root, so that
+# its own skew stays as built and the delay cells are routed with the tree
+set handoff_buffers [delay_divided_root clk_d2 clk_d4 u_clock_reset.u_mux_d2.u_cell clk_d2_root_delay \
+  {estimate_parasitics -placement}]
+puts "clk_d2 root delay buffers: $handoff_buffers"
+detailed_placement
+estimate_parasitics -placement
+
 # clk_fs registers at crossings are delayed toward the divided clocks' latency at their own crossing
 # registers, as far as the clk_fs insertion limit allows, so that both sides meet the crossing skew
 set skew_buffers [balance_crossings clk_fs_skew {estimate_parasitics -placement}]

@@ -7,7 +7,9 @@ set grt_hold_margin 10
 set grt_slew_margin 20
 set grt_cap_margin 10
 set eco_setup_margin 3
-set eco_hold_margin 5
+# sign-off read FF hold on a scan input that this repair had left alone at +0.006 ps (run G3) and at
+# -1.3 ps (run G4), so hold is repaired to 8 ps above zero
+set eco_hold_margin 8
 
 # routing
 set min_routing_layer M2
