@@ -671,7 +671,8 @@ and derates, and compares the port figures of both at the first and last bit
 of each interface: setup and hold at the sample and register inputs,
 clock-to-output at the dither, loop-code, DFE and register outputs, and the
 ``dfe_clk`` latency with the DFE outputs against it. A difference over
-5 ps, the hold margin that the routed-database repair leaves, fails. The
+5 ps fails, since an error of that size would take most of the 8 ps hold
+margin that the routed-database repair leaves. The
 reports are ``build/outflow_dec/reports/liberty_compare_SS.txt`` and
 ``liberty_compare_FF.txt``, and the result goes into the record of the run
 that built the views. ``make liberty_compare_bad`` confirms that the
@@ -725,11 +726,10 @@ The measured outcome of each is in `Measured figures`_.
 Measured figures
 ================
 
-Run G3 is a ``make signoff`` from an empty build folder on commit 394625b,
-recorded in Run G3: clean build and sign-off. Sign-off ended in SIGNOFF
-PASS. The project's clock table missed the clk_d2/clk_d4 crossing skew at
-SS, so the block is not signed off, and the figures below are of that
-database.
+Run G5 is a ``make signoff`` from an empty build folder on commit dc2e0a3,
+recorded in Run G5: half-band hand-off balanced in the tree stage.
+Sign-off ended in SIGNOFF PASS, and the project's own checks and clock
+table met every target.
 
 .. list-table::
    :header-rows: 1
@@ -739,47 +739,47 @@ database.
      - Value
      - Run
    * - setup, func
-     - +61.4 ps at SS, +303.3 ps at TT, +359.6 ps at FF
-     - G3 sign-off
+     - +63.1 ps at SS, +263.4 ps at TT, +323.3 ps at FF
+     - G5 sign-off
    * - hold, func
-     - +19.5 ps at SS, +9.0 ps at TT, +0.006 ps at FF
-     - G3 sign-off
+     - +20.0 ps at SS, +9.0 ps at TT, +0.027 ps at FF
+     - G5 sign-off
    * - setup, shift
-     - +3554.1 ps
-     - G3 sign-off
+     - +3554.3 ps
+     - G5 sign-off
    * - hold, shift
-     - +19.5, +9.0 and +0.006 ps at SS, TT and FF
-     - G3 sign-off
+     - +20.0, +9.0 and +0.027 ps at SS, TT and FF
+     - G5 sign-off
    * - slew
-     - met, worst 0.298 ns against 0.32 ns at SS, clock slew 39.5 ps
-     - G3 sign-off
+     - met, worst 0.296 ns against 0.32 ns at SS, clock slew 42.5 ps
+     - G5 sign-off
    * - insertion delay and skew
-     - Outflow-DEC Clock Table (clk_d2/clk_d4 crossing 86.9 ps at SS,
-       missed)
-     - G3
+     - Outflow-DEC Clock Table (every target met; clk_d2/clk_d4 crossing
+       50.5 ps at SS)
+     - G5
    * - power, bench workload
      - 48.5 mW at SS (about 77 mA per rail), an estimate since it includes
        the macros' stated power (36.0 mW)
-     - G3 sign-off
+     - G5 sign-off
    * - static IR drop, worst rail
      - 1.13% (7.11 mV) on VSS, 1.09% on VDD
-     - G3 sign-off
+     - G5 sign-off
    * - share of the drop left to the chip
      - 2.5% less 1.13%, or 1.37% (8.6 mV)
-     - from G3
+     - from G5
    * - DRC
-     - no marker in judged rules; 19,149 markers in rules that stock
-       blocks break, not judged; 46 of 228 windows checked
-     - G3 sign-off
+     - no marker in judged rules; 19,403 markers in rules that stock
+       blocks break, not judged
+     - G5 sign-off
    * - LVS
      - clean (metal and vias traced to the cells' pins, no devices)
-     - G3 sign-off
+     - G5 sign-off
    * - routing
      - no router violation, no open or short
-     - G3 sign-off
+     - G5 sign-off
    * - instances
-     - 52,109 standard cells, 5,892 taps, 18 macros
-     - G3
+     - 52,104 standard cells, 5,892 taps, 18 macros
+     - G5
    * - scan chain lengths
      - table in `Scan`_
      - G3

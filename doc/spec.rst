@@ -668,9 +668,13 @@ register. The sets are traced through the netlist, since a search of the
 worst timing paths missed a group of snapshot registers whose slack ranked
 low (run F2). The clk_d2/clk_d4 half-band crossing is held to the same
 80 ps as the clk_fs crossings, because its hold margin rests on the same
-skew. The clk_d2 tree ends about 80 ps before the clk_d4 tree at SS, and
-no step balances this crossing, so it meets its target only where the
-placement allows (62.0 ps in run G1, 86.9 ps in run G3).
+skew. The clk_d2 tree has few levels and ends about 80 ps before the
+clk_d4 hand-off registers, which sit under the bank clock gates. After the
+tree is built, the whole clk_d2 tree is therefore delayed at its root, one
+BUFx2 (about 20 ps at SS) a pass after the clk_d2 mux, while the spread of
+the crossing registers exceeds the 65 ps goal by 8 ps or more. Its own
+skew is unchanged, and the buffers are routed with the tree. Run G5 placed
+two and measured 50.5 ps at SS, against 86.9 ps in run G3 without them.
 
 Clock gates with more than 16 registers, and clk_fs gates whose registers
 spread more than 40 um, are split by location before the tree, so that each
@@ -730,7 +734,11 @@ balanced in length.
 Flops are swapped to SDFHx1, which has only an inverted output (QN), so each
 flop of a chain inverts the shifted data and a chain inverts as often as it
 has flops. Clock gates are ICGx1 with SE on ``scan_en``, so gated registers
-shift. A scan shift simulation flushes every chain on the final netlist.
+shift. Synthesis leaves two gates in ``u_retune`` with ENA tied high. The
+flow's timer passes no clock edge through such a gate, so the registers
+behind them went untimed in every repair, and they are taken out at the
+scan swap with their registers joined to the gate's clock. A scan shift
+simulation flushes every chain on the final netlist.
 
 
 Size
@@ -829,6 +837,11 @@ Sizes and margins
      - 15 ps took 1,086 buffers at FF and overflowed M5 and M6 (run G1).
        What remains after extraction is repaired on the routed database.
      - 10 ps
+   * - hold margin on the routed database
+     - Sign-off read hold at FF of +0.006 ps (G3) and -1.3 ps (G4) on a
+       path that the flow's repair had not touched (later found untimed in
+       the flow, see Scan).
+     - 8 ps
    * - crossing balance goal
      - the 80 ps limit less 15 ps for the change from the tree's estimate
        to the routed clock

@@ -10,3 +10,4 @@ G2a,a7fdf5f,"detailed route, full sign-off",24,,,187.218 x 116.910,,,,,-4.0,0,"r
 G2,07b104f,"detailed route, threshold swaps, full sign-off",24,52142,55.44,187.218 x 116.910,15.8,0,3.1,,3.1,0,"routing, deck and LVS clean","SIGNOFF PASS; 449 hold swaps to a slower Vt at FF in both modes; build reused by content stamps in a new clone; database and report lost before the record was committed (Run G2: repair of the routed block and its sign-off)"
 G3,394625b,"clean build, full sign-off",24,52109,55.30,187.218 x 116.910,61.4,0,0.006,3554.1,0.006,0,"routing, deck and LVS clean","SIGNOFF PASS from an empty build folder in 92 min; own clock table missed the clk_d2/clk_d4 crossing skew at SS (86.9 ps against 80)"
 G4,63f5c3d,"routed-database repair, full sign-off",24,,,187.218 x 116.910,,,-1.3,,-1.3,0,"32 new clock leaf nets open","G3 rebuilt from its routed database with the clk_d2 hand-off registers delayed (24 buffers): clk_d2/clk_d4 skew 70.2 ps at SS, but SIGNOFF FAIL on the open nets and hold at FF; taken back in ae31998"
+G5,dc2e0a3,"clean build, full sign-off",24,52104,55.29,187.218 x 116.910,63.1,0,0.027,3554.3,0.027,0,"routing, deck and LVS clean","SIGNOFF PASS from an empty build folder in 108 min; clk_d2 tree delayed at its root in the tree stage (2 buffers), clk_d2/clk_d4 crossing 50.5 ps at SS; FF hold on a register behind a clock gate with its enable tied high, which the flow does not time"

@@ -10,60 +10,64 @@ writes post-filter taps and loop codes for 16 tuning states. The block is
 implemented flat on ASAP7 as `outflow_dec`, with 16 fakeregfile_64x64 and
 2 fakeram7_256x32 macros.
 
-![Routed block, run G3: lag arrays red, capture orange, post-filters yellow, decimators green and blue, banks magenta beside the grey macros, retune teal, clock buffers black](runs/g3_final.png)
+![Routed block, run G5: lag arrays red, capture orange, post-filters yellow, decimators green and blue, banks magenta beside the grey macros, retune teal, clock buffers black](runs/g5_final.png)
 
 ## Targets and results
 
-Figures are from run G3, a `make signoff` from an empty build folder in a
-clean clone of commit 394625b, at the SS corner with 5% OCV unless a row
-says otherwise. Sign-off ended in SIGNOFF PASS. The project's own clock
-table missed one target, the clk_d2/clk_d4 crossing skew at SS, so the
-block is not signed off (see Status).
+Figures are from run G5, a `make signoff` from an empty build folder in a
+clean clone of commit dc2e0a3, at the SS corner with 5% OCV unless a row
+says otherwise. Sign-off ended in SIGNOFF PASS, and the project's own
+checks and clock table met every target.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup, func, SS, TT and FF | met at each clock's period | clk_fs +61.4 ps at SS, +303.3 ps at TT, +359.6 ps at FF; clk_d2, clk_d4, dfe_clk and clk_reg over 590 ps at SS | G3 sign-off |
-| hold, func and shift, SS, TT and FF | met | +19.5 ps at SS, +9.0 ps at TT, +0.006 ps at FF (a scan input of `u_retune`), in both modes | G3 sign-off |
-| setup, shift (10 ns) | met | +3554.1 ps | G3 sign-off |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits | met, worst slew 0.298 ns against 0.32 ns, clock slew 39.5 ps against 60 ps | G3 sign-off |
-| insertion delay | clk_fs 350 ps, divided 420 ps | clk_fs 313.8, clk_d2 261.7, clk_d4 357.4, dfe_clk port 315.8 ps at SS; 200.8, 168.9, 234.3 and 190.7 ps at FF | G3 clock table |
-| skew in each domain | 80 ps | clk_fs 54.7, clk_d2 8.5, clk_d4 52.6, clk_reg 52.7 ps at SS | G3 clock table |
-| skew at crossings | 80 ps | clk_fs/clk_d2 49.1, clk_fs/clk_d4 67.9, clk_d2/clk_d4 86.9 ps at SS (missed); 30.2, 50.4 and 63.0 ps at FF | G3 clock table |
-| utilization (cells, taps, macros over core) | 53% at floorplan | 52.58% after placement repair (CI build); 55.30% after routing | CI; G3 |
-| width to height, outline | 1.6:1; die area at most 22,550 um2 | 187.218 x 116.910 um core, 1.601; die 189.378 x 119.070 um, 22,549.2 um2 | G3 sign-off |
-| instances | about 50,000 | 52,109 standard cells, 5,892 taps, 18 macros | G3 |
-| SLVT share | 25% of cells at most | 748 cells (1.44%) | G3 |
-| routing layers | M1 to M7 | signal nets on M2 to M7, clock nets on M5 and M6, supplies to M7 | G3 |
-| DRC and LVS | clean | clean (router 0; the deck on 46 of 228 windows, 19,149 markers in rules that stock blocks break, not judged) | G3 sign-off |
-| static IR drop | 2.5% per rail | 1.13% (7.11 mV) on VSS, 1.09% on VDD, fed at 126 points on the M7 straps | G3 sign-off |
-| power (bench workload) | none | 48.5 mW at SS, 36.0 mW of it the macros' stated power | G3 sign-off |
-| output rate (bench workload) | 100% | 100 | G3 sign-off |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches | G3 sign-off |
+| setup, func, SS, TT and FF | met at each clock's period | clk_fs +63.1 ps at SS, +263.4 ps at TT, +323.3 ps at FF; clk_d2, clk_d4, dfe_clk and clk_reg over 590 ps at SS | G5 sign-off |
+| hold, func and shift, SS, TT and FF | met | +20.0 ps at SS, +9.0 ps at TT, +0.027 ps at FF (a scan input of `u_retune`), in both modes | G5 sign-off |
+| setup, shift (10 ns) | met | +3554.3 ps | G5 sign-off |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | met, worst slew 0.296 ns against 0.32 ns, clock slew 42.5 ps against 60 ps | G5 sign-off |
+| insertion delay | clk_fs 350 ps, divided 420 ps | clk_fs 314.4, clk_d2 298.5, clk_d4 358.9, dfe_clk port 316.7 ps at SS; 200.8, 187.8, 234.4 and 191.5 ps at FF | G5 clock table |
+| skew in each domain | 80 ps | clk_fs 54.8, clk_d2 8.1, clk_d4 53.3, clk_reg 51.6 ps at SS | G5 clock table |
+| skew at crossings | 80 ps | clk_fs/clk_d2 31.5, clk_fs/clk_d4 67.2, clk_d2/clk_d4 50.5 ps at SS; 19.1, 50.0 and 44.4 ps at FF | G5 clock table |
+| utilization (cells, taps, macros over core) | 53% at floorplan | 52.67% after placement repair (CI build of 19dd2cc); 55.29% after routing | CI; G5 |
+| width to height, outline | 1.6:1; die area at most 22,550 um2 | 187.218 x 116.910 um core, 1.601; die 189.378 x 119.070 um, 22,549.2 um2 | G5 sign-off |
+| instances | about 50,000 | 52,104 standard cells, 5,892 taps, 18 macros | G5 |
+| SLVT share | 25% of cells at most | 746 cells (1.43%) | G5 |
+| routing layers | M1 to M7 | signal nets on M2 to M7, clock nets on M5 and M6, supplies to M7 | G5 |
+| DRC and LVS | clean | clean (router 0; the deck's markers, 19,403, lie in rules that stock blocks break and are not judged) | G5 sign-off |
+| static IR drop | 2.5% per rail | 1.13% (7.11 mV) on VSS, 1.09% on VDD, fed at 126 points on the M7 straps | G5 sign-off |
+| power (bench workload) | none | 48.5 mW at SS, 36.0 mW of it the macros' stated power | G5 sign-off |
+| output rate (bench workload) | 100% | 100 | G5 sign-off |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches | G5 sign-off |
 
 ## Status
 
-The RTL is frozen (see the specification, RTL freeze). Run G2 (commit
-07b104f) ended in SIGNOFF PASS on a build reused through its content
-stamps, and run G3 (commit 394625b, the same flow) ended in SIGNOFF PASS
-from an empty build folder, with the own scan shift, reset and threshold
-checks passing. The block is not signed off, because in G3 the own clock
-table found the clk_d2/clk_d4 crossing skew at 86.9 ps at SS against
-80 ps. A balancing step for that crossing on the routed database (run
-G4) left its 32 new clock leaf nets open after the detailed route, so it
-was taken back. Open:
+The RTL is frozen (see the specification, RTL freeze). Run G5 (commit
+dc2e0a3) ended in SIGNOFF PASS from an empty build folder, with the own
+scan shift, reset, threshold and clock table checks passing. Its tree
+stage delays the whole clk_d2 tree at its root toward the clk_d4 side of
+the half-band hand-off, which brought that crossing from 86.9 ps (run G3)
+to 50.5 ps at SS.
 
-- the clk_d2/clk_d4 crossing skew (86.9 ps at SS in run G3, `clock_table`
-  in `signoff/pending`), which has no balancing step that holds through
-  routing;
+Open:
+
 - the Liberty views (`liberty_compare` in `signoff/pending`), which
   `write_timing_model` writes without on-chip variation, with one
   clock-to-output table and without the latency of `dfe_clk`, so that
   `make liberty_compare` fails (49 figures over 5 ps at SS and 36 at FF,
   12 missing at each, in run V1 and again on the database of run G4);
 - hold at FF on one scan input of `u_retune` (`data_word[0][2]` to the SI
-  pin of `state_valid[0]`), met by 0.006 ps in run G3 and missed by 1.3 ps
-  in run G4; the flow repairs hold to a 5 ps margin on its own extraction,
-  and its figure for this path was not compared with sign-off's.
+  pin of `state_valid[0]`), met by 0.027 ps in G5. The register sits behind
+  a clock gate whose enable synthesis tied high, and OpenSTA passes no edge
+  through such a gate, so no repair of the flow timed it. Commit 19dd2cc
+  takes those two gates out before placement; it has not yet been through
+  a full sign-off.
+
+Known notes of a passing run: `signoff run --early` notes that the
+multicycle paths of the snapshot bus (`constraints/func.sdc`, clk_fs to
+clk_d4) need the project's own proof, which is the pair of assertions in
+`lag_array` and `ntf_accum` that every bench run checks. The mutation run
+lists three survivors in `rtl/halfband_d2.sv`, which cannot change an
+output (see the run record of M1).
 
 The project's own checks run in CI on the placement and, under
 `make signoff`, on the final database, each beside a bad input that it must
@@ -75,27 +79,32 @@ block's own timing.
 
 ## Use
 
+`FLOW_HOME` must name the OpenROAD flow folder, since the ASAP7 platform is
+read from `$FLOW_HOME/platforms/asap7` (`.ci/run` takes `/opt/orfs/flow`
+when it is unset). Required tools: the `signoff` command, which is the
+project's sign-off and is installed with the machine; Yosys with its
+built-in `read_slang`; OpenROAD; KLayout in batch mode (GDS); Verilator 5;
+Icarus Verilog; Python 3; tclsh; GNU make, patch and taskset.
+
 The test command is `make check`, which `.ci/run` calls. It runs signoff's
 lock, design, bench, coverage and mutants checks, the flow through
 placement, the floorplan check on the stitched placement and on a copy with
 a macro turned by 90 degrees (which must fail), `signoff run --early` on the
 stitched placement, and the project's own checks on the placement. It takes
-about 13 minutes on seven processors, and OpenROAD runs four threads there. A check's bad input
-prints the misses that it finds and then a line saying that it was
-rejected, as it must be. Both signoff runs end in SIGNOFF PARTIAL, because
-they run only some checks, and the lock check reports N/A in a checkout
-that has no locked reference beside it (`signoff/outflow_dec.limits.toml`
-is the project's copy of the locked limits). The floorplan prints
-PDN-0195 and PDN-0110 warnings where the grid's straps cross the macro
-columns of the banks; the grid's connectivity check (PSM-0040) and
-sign-off's grid check find every shape connected.
+about 15 minutes on seven processors, and OpenROAD runs four threads there.
+A check's bad input prints the misses that it finds and then a line saying
+that it was rejected, as it must be. Both signoff runs end in
+SIGNOFF PARTIAL, because they run only some checks, and the lock check
+reports N/A in a checkout that has no locked reference beside it
+(`signoff/outflow_dec.limits.toml` is the project's copy of the locked
+limits).
 
 | Command | What it does |
 |---|---|
 | `make check` | the CI checks above |
 | `make signoff` | the whole flow to GDS and the hand-off views, `signoff run signoff/outflow_dec.toml`, then the own checks and the clock table on the final database (`SIGNOFF_ARGS=--record` records the figures) |
 | `make finish` | the flow to the filled, routed and repaired database, its netlist and its GDS |
-| `make views` | abstract LEF, Liberty at SS and at FF, SPEF per corner and the SDC of each mode, beside the netlist and GDS of `make finish`; it runs the flow to the final database first if that is not built |
+| `make views` | the hand-off views below; it runs the flow to the final database first if that is not built |
 | `make liberty_compare` | port paths of each interface timed in each Liberty model against the block itself, within 5 ps (`liberty_compare_bad` must flag an arc scaled by 1.05) |
 | `make clock_table` | insertion delay and skew per clock and at each crossing, at SS and FF, against the targets, written to `doc/clock_table.rst` (`CLOCK_TABLE_RUN` names the run) |
 | `make own_checks` | scan shift, four-state reset and threshold-share checks, each with its bad input |
@@ -103,34 +112,58 @@ sign-off's grid check find every shape connected.
 | `make cases` | the bench vectors from the reference model (`model/make_cases.py`) |
 | `make clean` | removes `build/outflow_dec` and `build/signoff` |
 
+From an empty build folder, `make views` takes about 100 minutes on eight
+processors and `make signoff` about 110, of which detailed route and the
+repair's second detailed route are 35 minutes each. Detailed route peaks
+at about 20 GB of memory, and the build folder ends at about 2.5 GB
+(`build/signoff` adds its own reports). The backend stages and the clock
+table run eight threads, so that their results repeat, and `BACKEND_CPUS`
+(for example `0-7`) pins them to those processors. Synthesis, placement,
+the views and the Liberty comparison run four threads and are not pinned,
+so a build that must keep off some processors runs under
+`taskset -c LIST make ...`.
+
+The views are written to `build/outflow_dec/`:
+
+| File | View |
+|---|---|
+| `6_final.gds` | GDS of the block, with the macros as empty cells (their layout is not part of the kit) |
+| `6_final.lef` | abstract LEF: pins, obstructions up to M7, VDD and VSS on the M7 straps |
+| `6_final_SS.lib`, `6_final_FF.lib` | Liberty timing models, each written in a session with its corner alone |
+| `6_final_SS.spef`, `6_final_FF.spef` | parasitics; one set of extraction rules serves both corners, so the two files are equal |
+| `6_final_func.sdc`, `6_final_shift.sdc` | the block's constraints per mode; they source `/opt/signoff/sdc.tcl` for its clock helpers, so they load where the `signoff` command is installed |
+| `6_final.v` | final netlist |
+
 The backend stages after placement are `cts`, `hold`, `grt`, `grt_hold`,
 `route`, `eco`, `swap` and `finish`, each a database of its own (`4_1_cts`
-to `6_final`). Global route repairs slew, capacitance and setup at SS and
-hold at SS, then hold at FF in func mode and at FF and SS in shift mode,
-each in a session of its own (`5_1_grt` to `5_1_grt_shift_SS`). The repair
-on the routed database (`flow/eco.tcl`) rebalances the clk_fs crossing
-registers on extracted parasitics, mends slew and setup at SS by swaps of
-the same footprint, adds hold buffers at FF in both modes with `scan_en`
-free, and routes the block again in detail from its guides. The swap stage
-(`flow/eco_swap.tcl`) then moves cells of hold paths within 10 ps to a
-slower threshold flavour, which needs no new wire, and takes back any swap
-on a setup path at SS within 3 ps.
+to `6_final`). The tree stage builds the trees below a placed trunk,
+delays the clk_d2 tree at its root toward the clk_d4 side of the half-band
+hand-off, and delays clk_fs crossing registers toward the divided clocks.
+Global route repairs slew, capacitance and setup at SS and hold at SS,
+then hold at FF in func mode and at FF and SS in shift mode, each in a
+session of its own (`5_1_grt` to `5_1_grt_shift_SS`). The repair on the
+routed database (`flow/eco.tcl`) rebalances the clk_fs crossing registers
+on extracted parasitics, mends slew and setup at SS by swaps of the same
+footprint, adds hold buffers at FF in both modes to an 8 ps margin with
+`scan_en` free, and routes the block again in detail from its guides. The
+swap stage (`flow/eco_swap.tcl`) then moves cells of hold paths within
+10 ps to a slower threshold flavour, which needs no new wire, and takes
+back any swap on a setup path at SS within 3 ps.
 
 Stages write `build/outflow_dec/` (databases, `logs/`, `reports/`,
 `objects/`) and restart when the content of their inputs changes
-(`flow/stamp.sh`); signoff writes `build/signoff/`. The SPEF of the views carries the
-date on which it was written, so writing the views again also restarts the
-Liberty models and the Liberty comparison. The backend stages and
-the clock table run eight threads, so that their results repeat, and
-`BACKEND_CPUS` (for example `0-7`) pins them to those processors. The views
-and the Liberty comparison run four threads and are not pinned.
+(`flow/stamp.sh`); signoff writes `build/signoff/`. The SPEF of the views
+carries the date on which it was written, so writing the views again also
+restarts the Liberty models and the Liberty comparison.
 
-Required tools: the `signoff` command, which is the project's sign-off and is
-installed with the machine; Yosys with its built-in `read_slang`; OpenROAD;
-KLayout in batch mode (GDS); Verilator 5; Icarus Verilog; Python 3; tclsh;
-GNU make, patch and taskset. The ASAP7 platform is read from
-`$FLOW_HOME/platforms/asap7`, so `FLOW_HOME` must name the OpenROAD flow
-folder (`.ci/run` takes `/opt/orfs/flow` when it is unset).
+Expected warnings: the floorplan prints PDN-0195 and PDN-0110 where the
+grid's straps cross the macro columns of the banks, and the grid's
+connectivity check (PSM-0040) and sign-off's grid check find every shape
+connected. The tree stage prints CTS-0179 for register clock pins with no
+timed data path of their own, such as synchronizer stages, ODB-1003
+because the trunk's rule sets spacing only, and RSZ-0069 for each delay
+buffer with a single load. The GDS stream prints a DEF UNITS warning, and
+sign-off finds every wire and via of the database in the GDS.
 
 ## Layout of the repository
 
