@@ -784,5 +784,5 @@ table met every target.
      - table in `Scan`_
      - G3
    * - Liberty against the block
-     - 49 figures over 5 ps at SS and 36 at FF, 12 missing at each
-     - V1, and G4
+     - 50 figures over 5 ps at SS and 36 at FF, 12 missing at each
+     - G5 (V1 alike)

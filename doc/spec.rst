@@ -735,9 +735,10 @@ Flops are swapped to SDFHx1, which has only an inverted output (QN), so each
 flop of a chain inverts the shifted data and a chain inverts as often as it
 has flops. Clock gates are ICGx1 with SE on ``scan_en``, so gated registers
 shift. Synthesis leaves two gates in ``u_retune`` with ENA tied high. The
-flow's timer passes no clock edge through such a gate, so the registers
-behind them went untimed in every repair, and they are taken out at the
-scan swap with their registers joined to the gate's clock. A scan shift
+flow's timer passes no clock edge through such a gate, so no repair of the
+flow times the registers behind them, while sign-off does (run G5). A
+flow that took them out before placement (runs G6 and G7) was taken back
+with its placement. A scan shift
 simulation flushes every chain on the final netlist.
 
 
@@ -838,9 +839,9 @@ Sizes and margins
        What remains after extraction is repaired on the routed database.
      - 10 ps
    * - hold margin on the routed database
-     - Sign-off read hold at FF of +0.006 ps (G3) and -1.3 ps (G4) on a
-       path that the flow's repair had not touched (later found untimed in
-       the flow, see Scan).
+     - Raised from 5 ps after sign-off read hold at FF of +0.006 ps (G3)
+       and -1.3 ps (G4). That path proved untimed in the flow (see Scan),
+       so the margin did not move it.
      - 8 ps
    * - crossing balance goal
      - the 80 ps limit less 15 ps for the change from the tree's estimate

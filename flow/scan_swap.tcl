@@ -49,38 +49,6 @@ foreach {inst twin} $swaps {
 global_connect
 puts "swapped [expr {[llength $swaps] / 2}] flops to their scan twins"
 
-# synthesis leaves some clock gates with ENA tied high; OpenSTA passes no edge through such a gate, so
-# every repair left the registers behind it untimed, and sign-off read hold at FF of +0.006, -1.3 and
-# +0.027 ps on one of them (runs G3 to G5), so these gates are taken out and their registers joined
-# to the gate's clock
-set always_on 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set tied 0
-  foreach iterm [[[$inst findITerm ENA] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
-      set tied 1
-    }
-  }
-  if {!$tied} {
-    continue
-  }
-  set clock_net [[$inst findITerm CLK] getNet]
-  set gated_net [[$inst findITerm GCLK] getNet]
-  foreach iterm [$gated_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $clock_net
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $gated_net
-  incr always_on
-}
-puts "clock gates with a tied-high enable taken out: $always_on"
-
 # clock gates pass the clock while shifting
 set gates 0
 foreach inst [$block getInsts] {

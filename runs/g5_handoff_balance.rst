@@ -138,4 +138,22 @@ clock edge through a gate with its enable held at 1, so no repair of the
 flow ever saw these registers, while sign-off times them. The SS hold
 path above ends at a register behind the same gates. Commit 19dd2cc
 takes both gates out before placement and hangs their registers on the
-gate's clock net, which is functionally the same clock (run G6).
+gate's clock net, which is functionally the same clock (run G6). It was
+taken back after run G7 with the placement that came with it, so the flow
+remains G5's and these registers stay untimed in the flow.
+
+Liberty comparison
+------------------
+
+``make liberty_compare`` on G5's final database, with the views written by
+``make signoff``, failed as in run V1, for the causes given there (no
+derate in the model, one clock-to-output table, no ``dfe_clk`` latency):
+
+.. code-block:: text
+
+   samples   mod_i_sample[0]  setup              clk_fs     -87.46    -110.3    -22.84  over
+   dither    mod_i_dither[0]  c2q_min            clk_fs     448.11    463.96     15.85  over
+   loop      mod_q_loop[0]    c2q_min            clk_fs     561.21    590.44     29.23  over
+   dfe       dfe_clk          latency_max        clk_fs     339.36         -         -  missing
+   SS: FAIL: 50 figures over 5.0 ps, 12 missing
+   FF: FAIL: 36 figures over 5.0 ps, 12 missing

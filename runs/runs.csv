@@ -11,3 +11,6 @@ G2,07b104f,"detailed route, threshold swaps, full sign-off",24,52142,55.44,187.2
 G3,394625b,"clean build, full sign-off",24,52109,55.30,187.218 x 116.910,61.4,0,0.006,3554.1,0.006,0,"routing, deck and LVS clean","SIGNOFF PASS from an empty build folder in 92 min; own clock table missed the clk_d2/clk_d4 crossing skew at SS (86.9 ps against 80)"
 G4,63f5c3d,"routed-database repair, full sign-off",24,,,187.218 x 116.910,,,-1.3,,-1.3,0,"32 new clock leaf nets open","G3 rebuilt from its routed database with the clk_d2 hand-off registers delayed (24 buffers): clk_d2/clk_d4 skew 70.2 ps at SS, but SIGNOFF FAIL on the open nets and hold at FF; taken back in ae31998"
 G5,dc2e0a3,"clean build, full sign-off",24,52104,55.29,187.218 x 116.910,63.1,0,0.027,3554.3,0.027,0,"routing, deck and LVS clean","SIGNOFF PASS from an empty build folder in 108 min; clk_d2 tree delayed at its root in the tree stage (2 buffers), clk_d2/clk_d4 crossing 50.5 ps at SS; FF hold on a register behind a clock gate with its enable tied high, which the flow does not time"
+G6,19dd2cc,"clean build, full sign-off",24,52561,,187.218 x 116.910,11.7,0,10.0,,10.0,0,"128 nets open after the repair (53 clk_fs crossing buffers, 75 hold buffers)","clock gates with a tied-high enable taken out: hold at FF +10.0 ps, agreeing with the flow; SIGNOFF FAIL on nets created by the repair's earlier sessions, which the incremental global route left without guides; figures read with those nets unextracted"
+G7b,e191b43,"repair to sign-off on the build of G6",24,52561,,187.218 x 116.910,9.5,0,10.0,,9.7,0,"routing, deck and LVS clean; slew 6 pins of one net over 0.32 ns","full global route in the repair's last session: no net open; SIGNOFF FAIL on slew (0.355 ns); with the slew swaps of 8bb9285 on the same database, parasitics, electrical and slack passed"
+G7,8bb9285,"clean build (resumed twice), full sign-off",24,52561,55.66,187.218 x 116.910,9.5,0,10.0,3557.1,9.7,0,"routing, deck and LVS clean","SIGNOFF PASS; own clock table missed clk_fs/clk_d4 at SS (81.3 ps against 80) on a placement that diverged from G5's (wire length 467,587 um against 368,771); 19dd2cc, e191b43 and 8bb9285 taken back"

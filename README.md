@@ -28,7 +28,7 @@ checks and clock table met every target.
 | insertion delay | clk_fs 350 ps, divided 420 ps | clk_fs 314.4, clk_d2 298.5, clk_d4 358.9, dfe_clk port 316.7 ps at SS; 200.8, 187.8, 234.4 and 191.5 ps at FF | G5 clock table |
 | skew in each domain | 80 ps | clk_fs 54.8, clk_d2 8.1, clk_d4 53.3, clk_reg 51.6 ps at SS | G5 clock table |
 | skew at crossings | 80 ps | clk_fs/clk_d2 31.5, clk_fs/clk_d4 67.2, clk_d2/clk_d4 50.5 ps at SS; 19.1, 50.0 and 44.4 ps at FF | G5 clock table |
-| utilization (cells, taps, macros over core) | 53% at floorplan | 52.67% after placement repair (CI build of 19dd2cc); 55.29% after routing | CI; G5 |
+| utilization (cells, taps, macros over core) | 53% at floorplan | 52.58% after placement repair (CI build); 55.29% after routing | CI; G5 |
 | width to height, outline | 1.6:1; die area at most 22,550 um2 | 187.218 x 116.910 um core, 1.601; die 189.378 x 119.070 um, 22,549.2 um2 | G5 sign-off |
 | instances | about 50,000 | 52,104 standard cells, 5,892 taps, 18 macros | G5 |
 | SLVT share | 25% of cells at most | 746 cells (1.43%) | G5 |
@@ -41,9 +41,13 @@ checks and clock table met every target.
 
 ## Status
 
-The RTL is frozen (see the specification, RTL freeze). Run G5 (commit
-dc2e0a3) ended in SIGNOFF PASS from an empty build folder, with the own
-scan shift, reset, threshold and clock table checks passing. Its tree
+This is release 1.0 of the block. The RTL is frozen (see the
+specification, RTL freeze). Run G5 (commit dc2e0a3, whose flow main
+keeps) ended in SIGNOFF PASS from an empty build folder, with the own
+scan shift, reset, threshold and clock table checks passing, so every
+target that sign-off and the own checks measure is met. The comparison
+of the Liberty views with the block stays open, so `signoff/pending` is
+not empty and the release run of sign-off was not made. Its tree
 stage delays the whole clk_d2 tree at its root toward the clk_d4 side of
 the half-band hand-off, which brought that crossing from 86.9 ps (run G3)
 to 50.5 ps at SS.
@@ -53,14 +57,26 @@ Open:
 - the Liberty views (`liberty_compare` in `signoff/pending`), which
   `write_timing_model` writes without on-chip variation, with one
   clock-to-output table and without the latency of `dfe_clk`, so that
-  `make liberty_compare` fails (49 figures over 5 ps at SS and 36 at FF,
-  12 missing at each, in run V1 and again on the database of run G4);
+  `make liberty_compare` fails (on G5's database 50 figures over 5 ps at
+  SS and 36 at FF, 12 missing at each, as in run V1);
 - hold at FF on one scan input of `u_retune` (`data_word[0][2]` to the SI
   pin of `state_valid[0]`), met by 0.027 ps in G5. The register sits behind
-  a clock gate whose enable synthesis tied high, and OpenSTA passes no edge
-  through such a gate, so no repair of the flow timed it. Commit 19dd2cc
-  takes those two gates out before placement; it has not yet been through
-  a full sign-off.
+  one of two clock gates whose enable synthesis tied high, and OpenSTA
+  passes no edge through such a gate, so the flow does not time the
+  registers behind them, while sign-off does.
+
+Runs G6 and G7 tried a flow that takes those gates out before placement,
+routes the whole block globally again in the repair (its incremental
+global route had left open the nets that its earlier sessions created),
+and mends slew remnants of that reroute by swaps. Each fix did what it
+was meant to, and G7 ended in SIGNOFF PASS, but on a placement that
+diverged from G5's (27% more wire, setup +9.5 ps at SS), and its clock
+table missed the clk_fs/clk_d4 crossing at SS by 1.3 ps. The three
+commits were taken back, so the flow is G5's. The findings stand as
+weaknesses of that flow: the untimed registers above, open nets whenever
+the repair's earlier sessions create nets that its incremental global
+route does not take up (not triggered on G5's placement), and a global
+placement that can diverge on a small change of the netlist.
 
 Known notes of a passing run: `signoff run --early` notes that the
 multicycle paths of the snapshot bus (`constraints/func.sdc`, clk_fs to
