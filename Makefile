@@ -9,9 +9,9 @@ include tests/checks.mk
 
 .PHONY: check function early signoff cases clean
 
-# continuous integration: function checks, the flow through placement, the floorplan check, the early
-# sign-off and the project's own checks with their bad inputs
-check: function check_floorplan check_floorplan_bad early own_checks
+# continuous integration: function checks, the flow through placement with its check of register
+# clocks, the floorplan check, the early sign-off and the project's own checks with their bad inputs
+check: function clocked check_floorplan check_floorplan_bad early own_checks
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function

@@ -10,7 +10,6 @@ ECO_SETUP_DB := $(BUILD_DIR)/5_3_eco_setup.odb
 ECO_HOLD_DB := $(BUILD_DIR)/5_4_eco_hold.odb
 ECO_DB := $(BUILD_DIR)/5_5_eco.odb
 SWAP_DB := $(BUILD_DIR)/5_6_swap.odb
-SHIFT_SDC ?= constraints/shift.sdc
 FINAL_DB := $(BUILD_DIR)/6_final.odb
 FINAL_GDS := $(BUILD_DIR)/6_final.gds
 FINAL_DEF := $(BUILD_DIR)/6_final.def
@@ -34,7 +33,7 @@ swap: $(SWAP_DB)
 finish: $(FINAL_DB) $(FINAL_GDS)
 signoff_views: $(FINAL_DB) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
 
-$(STAMPS)/cts: $(PLACE_DB) stamps_always
+$(STAMPS)/cts: $(PLACE_DB) $(PLACE_CLOCKED) stamps_always
 	@$(STAMP) $@ $(PLACE_DB) $(FUNC_SDC) flow/cts.tcl $(BACKEND_SETUP)
 $(STAMPS)/hold: $(CTS_DB) stamps_always
 	@$(STAMP) $@ $(CTS_DB) $(FUNC_SDC) flow/hold.tcl $(BACKEND_SETUP)

@@ -5,8 +5,8 @@ source flow/backend_setup.tcl
 source flow/route_setup.tcl
 source flow/corners.tcl
 
-# repair on the routed database with extracted parasitics, one corner and mode a session; the last
-# session routes every net that the sessions before it left without wires
+# repair on the routed database with extracted parasitics, one corner and mode a session; each session
+# routes globally the nets that it creates or changes, and the last one routes every net in detail
 set corner $::env(ECO_CORNER)
 set sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : $func_sdc}]
 set repair $::env(ECO_REPAIR)
@@ -49,9 +49,9 @@ foreach net [$block getNets] {
 report_clock_slack $report_dir/${output}_before.txt
 report_worst_slack -min
 
-if {$route} {
-  global_route -start_incremental
-}
+# each session routes its own new and changed nets globally, since a net that an earlier session created
+# got no guides from the last session's incremental route (run G6: 128 open nets)
+global_route -start_incremental
 switch $repair {
   setup {
     # the crossings judged again on extracted parasitics; new leaf nets have none until routed, and
@@ -104,27 +104,31 @@ detailed_placement
 check_placement -verbose
 
 # wires of every net whose pins changed or moved are taken up
+set created 0
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+  if {![dict exists $before $name]} {
+    incr created
+  } elseif {[dict get $before $name] ne [net_signature $net]} {
+    incr changed
+  } else {
     continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr changed
 }
-puts "nets changed in this session: $changed"
+puts "nets created in this session: $created, changed: $changed"
 
-# nets left without wires, here or by an earlier session, are routed again; an input pin is
+# nets left without wires by an earlier session are routed again in the last; an input pin is
 # reconnected so that the incremental global route takes the net as changed
+set unrouted 0
 if {$route} {
-  set unrouted 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
@@ -139,10 +143,34 @@ if {$route} {
     incr unrouted
   }
   puts "nets to route: $unrouted"
-  # an incremental route from stored guides counts overflow that a fresh route of the same block has
-  # not (596 against none in run G1, M4 and M6), so it is allowed here and the detailed route judges
-  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${output}_congestion.rpt
+}
+# an incremental route from stored guides counts overflow that a fresh route of the same block has
+# not (596 against none in run G1, M4 and M6), so it is allowed here and the detailed route judges
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${output}_congestion.rpt
 
+# every net with two pins or more must have guides now, and wires after the last session
+proc open_nets {kind} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {($kind eq "guides" && [llength [$net getGuides]] == 0) || ($kind eq "wires" && [$net getWire] eq "NULL")} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set unguided [open_nets guides]
+set nets_report [open $report_dir/${output}_nets.txt w]
+puts $nets_report "session $output: created $created, changed $changed, earlier nets without wires $unrouted"
+puts $nets_report "after global route: [llength $unguided] nets without guides"
+close $nets_report
+if {[llength $unguided] > 0} {
+  fail "[llength $unguided] nets without guides after the global route: [lrange $unguided 0 9]"
+}
+
+if {$route} {
   # the router finds access points only for the pins of nets that it routes, and stopped in its second
   # pass on an untouched net that it had taken up beside a violation (DRT-1231, run G2, with the nets
   # within 0.5 um of new cells already taken up), so every net is routed again from its guides
@@ -156,6 +184,13 @@ if {$route} {
     }
     puts "routed nets taken up for the detailed route: $taken_up"
     detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1
+  }
+  set open [open_nets wires]
+  set nets_report [open $report_dir/${output}_nets.txt a]
+  puts $nets_report "after detailed route: [llength $open] nets without wires"
+  close $nets_report
+  if {[llength $open] > 0} {
+    fail "[llength $open] nets without wires after the detailed route: [lrange $open 0 9]"
   }
 }
 report_design_area

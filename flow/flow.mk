@@ -2,6 +2,7 @@ DESIGN ?= outflow_dec
 BUILD_DIR ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 FLOW_SETUP := flow/setup.tcl
 
 YOSYS ?= yosys
@@ -14,8 +15,9 @@ SCAN_SWAP_DB := $(BUILD_DIR)/2_2_scan_swap.odb
 GLOBAL_PLACE_DB := $(BUILD_DIR)/3_1_global_place.odb
 STITCH_DB := $(BUILD_DIR)/3_2_scan_stitch.odb
 PLACE_DB := $(BUILD_DIR)/3_3_place.odb
+PLACE_CLOCKED := $(BUILD_DIR)/reports/3_3_place_clocked.ok
 
-.PHONY: synth floorplan scan_swap global_place stitch repair place check_floorplan check_floorplan_bad
+.PHONY: synth floorplan scan_swap global_place stitch repair place clocked check_floorplan check_floorplan_bad
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -23,7 +25,8 @@ scan_swap: $(SCAN_SWAP_DB)
 global_place: $(GLOBAL_PLACE_DB)
 stitch: $(STITCH_DB)
 repair: $(PLACE_DB)
-place: repair
+place: repair $(PLACE_CLOCKED)
+clocked: $(PLACE_CLOCKED)
 
 # each stage depends on a stamp of its inputs' content
 STAMPS := $(BUILD_DIR)/stamps
@@ -44,6 +47,8 @@ $(STAMPS)/stitch: $(GLOBAL_PLACE_DB) stamps_always
 	@$(STAMP) $@ $(GLOBAL_PLACE_DB) $(FUNC_SDC) flow/common.tcl flow/scan_stitch.tcl $(FLOW_SETUP)
 $(STAMPS)/repair: $(STITCH_DB) stamps_always
 	@$(STAMP) $@ $(STITCH_DB) $(FUNC_SDC) flow/common.tcl flow/repair.tcl $(FLOW_SETUP) flow/estimate.tcl
+$(STAMPS)/clocked: $(PLACE_DB) stamps_always
+	@$(STAMP) $@ $(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/common.tcl flow/check_clocked.tcl $(FLOW_SETUP)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	@mkdir -p $(BUILD_DIR)/logs
@@ -64,6 +69,17 @@ $(STITCH_DB): $(STAMPS)/stitch
 
 $(PLACE_DB): $(STAMPS)/repair
 	$(OPENROAD) -log $(BUILD_DIR)/logs/3_3_place.log flow/repair.tcl
+
+# every register clocked and every endpoint constrained in both modes, or the flow stops before the tree
+$(PLACE_CLOCKED): $(STAMPS)/clocked
+	@rm -f $@
+	@for mode in func shift; do \
+	  log=$(BUILD_DIR)/logs/3_3_place_clocked_$$mode.log; \
+	  CHECK_DB=$(PLACE_DB) MODE=$$mode $(OPENROAD) flow/check_clocked.tcl > $$log 2>&1; status=$$?; \
+	  grep -E "^check_clocked PASS|^FAIL" $$log || echo "check_clocked FAIL: openroad stopped (see $$log)"; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	@touch $@
 
 # floorplan and scan targets on the stitched placement, before repair
 check_floorplan: $(STITCH_DB)

@@ -49,7 +49,8 @@ foreach net {VDD VSS} {
 }
 
 # seed each unit inside its guide, so that the placer starts from the floorplan's arrangement
-expr {srand(1)}
+# each cell's place is drawn from a checksum of its own name, not from one random sequence in instance
+# order, so that a cell starts at the same place whatever other cells the netlist gains or loses
 set guides [dict create]
 foreach property [odb::dbProperty_getProperties $block] {
   if {[regexp {^guide (.*)$} [$property getName] -> unit]} {
@@ -74,15 +75,20 @@ foreach inst [$block getInsts] {
     $inst setLocation {*}$centre
   } else {
     lassign $box gx0 gy0 gx1 gy1
-    $inst setLocation [expr {int(($gx0 + rand() * ($gx1 - $gx0)) * $dbu)}] [expr {int(($gy0 + rand() * ($gy1 - $gy0)) * $dbu)}]
+    set x [expr {[zlib crc32 $name] / 4294967296.0}]
+    set y [expr {[zlib crc32 "$name/y"] / 4294967296.0}]
+    $inst setLocation [expr {int(($gx0 + $x * ($gx1 - $gx0)) * $dbu)}] [expr {int(($gy0 + $y * ($gy1 - $gy0)) * $dbu)}]
     incr seeded
   }
   $inst setPlacementStatus PLACED
 }
 puts "seeded $seeded cells inside their unit guides"
 
+# the timing-driven steps weight nets only and keep no buffers; kept, the first step buffered the scattered
+# start (10,300 buffers) and the second took them out again at overflow 0.19, a change of 16% of the
+# placer's cells so late that the run diverged on a netlist two cells smaller (runs G6 and G7)
 global_placement -timing_driven -skip_initial_place -density $place_density \
-  -pad_left $place_pad -pad_right $place_pad
+  -pad_left $place_pad -pad_right $place_pad -keep_resize_below_overflow 0
 
 report_clock_slack $report_dir/3_1_global_place_slack.txt
 write_stage 3_1_global_place

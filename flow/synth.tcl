@@ -70,6 +70,31 @@ close $constraints
 abc -liberty $map_lib {*}$dont_use_args -constr $build_dir/objects/abc.constr -D $synth_clock_period_ps
 splitnets
 opt_clean -purge
+
+# clock gates whose enable abc proved always true are taken out, and their registers hang on the gate's
+# own clock. proc writes the enable of a register that every branch assigns as an OR of the branch
+# conditions (rst_d4 | start | !start in u_retune), which opt does not fold, so clockgate gates it.
+# A gate held open passes no rising edge in the flow's timer, which left its registers untimed.
+if {![info exists ::env(KEEP_OPEN_CLOCK_GATES)]} {
+  set removed 0
+  foreach gate [split [tee -q -s result.string select -list t:$clock_gate_cell] \n] {
+    if {$gate eq "" || [tee -q -s result.string select -list $gate %ci:+\[ENA\] $gate %d] ne ""} {
+      continue
+    }
+    set gated [tee -q -s result.string select -list $gate %co:+\[GCLK\] $gate %d]
+    set clock [tee -q -s result.string select -list $gate %ci:+\[CLK\] $gate %d]
+    if {[llength $gated] != 1 || [llength $clock] != 1} {
+      error "clock gate $gate: gated clock '$gated', clock '$clock'"
+    }
+    set module [lindex [split $gate /] 0]
+    yosys cd $module
+    yosys delete [lindex [split $gate /] 1]
+    yosys connect -set [lindex [split [lindex $gated 0] /] 1] [lindex [split [lindex $clock 0] /] 1]
+    yosys cd
+    incr removed
+  }
+  puts "clock gates held open and taken out: $removed"
+}
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 
 # keep each unit's name on its gates, then flatten

@@ -5,9 +5,10 @@ CHECKS_DIR ?= $(BUILD_DIR)/checks
 SCAN_CHAINS ?= $(dir $(CHECKS_DB))scan_chains.tsv
 SCAN_ORDER ?= $(dir $(CHECKS_DB))scan_order.txt
 
-.PHONY: own_checks scan_shift scan_shift_bad reset_x reset_x_bad vt_share vt_share_bad
+.PHONY: own_checks scan_shift scan_shift_bad reset_x reset_x_bad vt_share vt_share_bad registers_clocked \
+  registers_clocked_bad
 
-own_checks: scan_shift scan_shift_bad reset_x reset_x_bad vt_share vt_share_bad
+own_checks: scan_shift scan_shift_bad reset_x reset_x_bad vt_share vt_share_bad registers_clocked registers_clocked_bad
 
 # scan shift through every chain of the database's netlist
 scan_shift: $(CHECKS_DB)
@@ -78,4 +79,33 @@ vt_share_bad: $(CHECKS_DB)
 	  echo "vt_share_bad PASS: vt_share found the SLVT share over its bound"; \
 	else \
 	  tail -n 5 $$log; echo "vt_share_bad FAIL: vt_share failed other than on the SLVT share (see $$log)"; exit 1; \
+	fi
+
+# every register clocked and every endpoint constrained, in both modes, on the database
+registers_clocked: $(CHECKS_DB)
+	@mkdir -p $(CHECKS_DIR)/registers_clocked
+	@for mode in func shift; do \
+	  log=$(CHECKS_DIR)/registers_clocked/$$mode.log; \
+	  BUILD_DIR=$(CHECKS_DIR)/registers_clocked CHECK_DB=$(CHECKS_DB) MODE=$$mode $(OPENROAD) flow/check_clocked.tcl \
+	    > $$log 2>&1; status=$$?; \
+	  grep -E "^check_clocked PASS|^FAIL" $$log || echo "check_clocked FAIL: openroad stopped (see $$log)"; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# the same check must reject the netlist that synthesis gives with its held-open clock gates kept
+registers_clocked_bad:
+	@rm -rf $(CHECKS_DIR)/registers_clocked_bad
+	@mkdir -p $(CHECKS_DIR)/registers_clocked_bad/logs
+	@bad=$(CHECKS_DIR)/registers_clocked_bad; \
+	{ BUILD_DIR=$$bad KEEP_OPEN_CLOCK_GATES=1 $(YOSYS) -q -l $$bad/logs/1_synth.log -c flow/synth.tcl > /dev/null && \
+	  BUILD_DIR=$$bad $(OPENROAD) -log $$bad/logs/2_1_floorplan.log flow/floorplan.tcl > /dev/null; } || \
+	  { echo "registers_clocked_bad FAIL: no floorplan of the netlist with its open clock gates kept"; exit 1; }; \
+	log=$$bad/check.log; \
+	if BUILD_DIR=$$bad CHECK_DB=$$bad/2_1_floorplan.odb MODE=func $(OPENROAD) flow/check_clocked.tcl > $$log 2>&1; then \
+	  echo "registers_clocked_bad FAIL: check_clocked passed the netlist with its open clock gates kept"; exit 1; \
+	elif grep -q "^FAIL: func mode: 0 register clock pins without a clock, [1-9][0-9]* without their active edge (.*u_retune\." $$log; then \
+	  echo "registers_clocked_bad PASS: check_clocked found the registers behind the open clock gates"; \
+	  grep "^FAIL" $$log | cut -c1-160; \
+	else \
+	  tail -n 5 $$log; echo "registers_clocked_bad FAIL: check_clocked failed other than on those registers (see $$log)"; exit 1; \
 	fi
