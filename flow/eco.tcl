@@ -163,7 +163,10 @@ proc open_nets {kind} {
 }
 set unguided [open_nets guides]
 set nets_report [open $report_dir/${output}_nets.txt w]
-puts $nets_report "session $output: created $created, changed $changed, earlier nets without wires $unrouted"
+puts $nets_report "session $output: created $created, changed $changed"
+if {$route} {
+  puts $nets_report "nets without wires before the global route, from every session: $unrouted"
+}
 puts $nets_report "after global route: [llength $unguided] nets without guides"
 close $nets_report
 if {[llength $unguided] > 0} {
