@@ -5,6 +5,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 include flow/clock_table.mk
+include flow/placement_compare.mk
 include tests/checks.mk
 
 .PHONY: check function early signoff cases clean

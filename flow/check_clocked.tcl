@@ -63,17 +63,17 @@ set no_edge {}
 set registers 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   incr registers
-  set name [get_full_name $pin]
+  set pin_name [get_full_name $pin]
   if {[get_property $pin clocks] eq ""} {
-    if {$name ni $unclocked} {
-      lappend unclocked $name
+    if {$pin_name ni $unclocked} {
+      lappend unclocked $pin_name
     }
     continue
   }
   set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
   set edge [expr {[string match DFFL* $master] ? "fall" : "rise"}]
   if {[get_property $pin arrival_max_$edge] eq "-INF"} {
-    lappend no_edge $name
+    lappend no_edge $pin_name
   }
 }
 
