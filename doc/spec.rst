@@ -591,6 +591,15 @@ The floorplan check in CI enforces this rule. Macros block M1 to M4, so
 signals cross them on M5 to M7. Placement uses guides by unit rather than
 fences, so repair and clock buffers stay free.
 
+Global placement starts from the guides. Each cell is seeded inside its
+unit's guide at a point drawn from a checksum of its own name, so that it
+starts at the same place whatever cells the netlist gains or loses. The
+placer's timing-driven steps only weight nets and keep none of the
+buffers that their trial repair inserts. Kept, those buffers changed 16%
+of the placer's cells at an overflow of 0.19, and on a netlist two cells
+smaller the run then diverged (runs G5 to G7). Repair after placement
+buffers and sizes the netlist instead.
+
 .. list-table::
    :header-rows: 1
 
@@ -734,12 +743,21 @@ balanced in length.
 Flops are swapped to SDFHx1, which has only an inverted output (QN), so each
 flop of a chain inverts the shifted data and a chain inverts as often as it
 has flops. Clock gates are ICGx1 with SE on ``scan_en``, so gated registers
-shift. Synthesis leaves two gates in ``u_retune`` with ENA tied high. The
-flow's timer passes no clock edge through such a gate, so no repair of the
-flow times the registers behind them, while sign-off does (run G5). A
-flow that took them out before placement (runs G6 and G7) was taken back
-with its placement. A scan shift
-simulation flushes every chain on the final netlist.
+shift. Yosys builds the enable of a register that every branch of its
+process assigns as an OR of the branch conditions, which its coarse
+optimization does not fold, so ``clockgate`` gates such registers and abc
+later reduces the enable to a constant 1. The flow's timer passes no
+rising edge through a gate held open, so synthesis takes out every gate
+whose enable abc tied high and hangs its registers on the gate's own
+clock. In the 1.0 netlist two gates in ``u_retune`` held ten registers
+(``data_word``, ``data_pending`` and ``track_clear`` of both streams) in
+this way. The flow stops after placement, and the final database is
+checked again, if the timer finds a register clock pin without a clock or
+without its active edge, or an unconstrained endpoint, in either mode
+(``flow/check_clocked.tcl``). In shift mode that check, like the flow's
+hold repair, leaves ``scan_en`` free, because a gate whose SE is held at 1
+passes no rising edge in the timer either. A scan shift simulation flushes
+every chain on the final netlist.
 
 
 Size

@@ -13,7 +13,7 @@ placement_compare: placement_1_0 placement_resized $(GRT_DB)
 placement_1_0:
 	KEEP_OPEN_CLOCK_GATES=1 $(MAKE) --no-print-directory grt BUILD_DIR=$(COMPARE_1_0) PLACE_CLOCKED=
 
-# every 150th logic cell of the 1.0 netlist one drive strength up, once, at the floorplan
+# every 75th logic cell of the 1.0 netlist one drive strength up, once, at the floorplan
 placement_resized:
 	KEEP_OPEN_CLOCK_GATES=1 $(MAKE) --no-print-directory floorplan BUILD_DIR=$(COMPARE_RESIZED)
 	@if [ ! -f $(COMPARE_RESIZED)/resized.txt ] || [ $(COMPARE_RESIZED)/2_1_floorplan.odb -nt $(COMPARE_RESIZED)/resized.txt ]; then \

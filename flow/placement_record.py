@@ -46,6 +46,8 @@ def figures(build):
     repair_log = f"{build}/logs/3_3_place.log"
     result["legalized"] = float(find(r"^legalized HPWL\s+([\d.]+) u", read(repair_log), repair_log)[0])
     result["setup_place"] = clock_fs_slack(f"{build}/reports/3_3_place_slack.txt")
+    result["setup_cts"] = clock_fs_slack(f"{build}/reports/4_1_cts_slack.txt")
+    result["setup_grt_before"] = clock_fs_slack(f"{build}/reports/5_1_grt_slack_before_repair.txt")
     result["setup_grt"] = clock_fs_slack(f"{build}/reports/5_1_grt_slack.txt")
     route_log = f"{build}/logs/5_1_grt.log"
     text = read(route_log)
@@ -81,7 +83,11 @@ def main():
             for _, result in results), sep=" | ")
     print("legalized HPWL (um)", *(f"{result['legalized']:.0f}" for _, result in results), sep=" | ")
     print("clk_fs setup at SS, placement (ps)", *(f"{result['setup_place']:.1f}" for _, result in results), sep=" | ")
-    print("clk_fs setup at SS, global route (ps)", *(f"{result['setup_grt']:.1f}" for _, result in results), sep=" | ")
+    print("clk_fs setup at SS, clock tree (ps)", *(f"{result['setup_cts']:.1f}" for _, result in results), sep=" | ")
+    print("clk_fs setup at SS, global route before its repair (ps)",
+          *(f"{result['setup_grt_before']:.1f}" for _, result in results), sep=" | ")
+    print("clk_fs setup at SS, global route after its repair (ps)",
+          *(f"{result['setup_grt']:.1f}" for _, result in results), sep=" | ")
     print("global route wire (um)", *(result["wire_grt"] for _, result in results), sep=" | ")
     print("global route usage, overflow", *(f"{result['usage']:.2f}%, {result['overflow']}" for _, result in results),
           sep=" | ")

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/common.tcl
 
-# a small netlist change for the placement comparison: every 150th logic cell, in name order, takes the
+# a small netlist change for the placement comparison: every 75th logic cell, in name order, takes the
 # next drive strength of its own function and flavour
 read_stage 2_1_floorplan
 set db [ord::get_db]
@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
 set resized 0
 set index 0
 foreach name [lsort $names] {
-  if {[incr index] % 150 != 0} {
+  if {[incr index] % 75 != 0} {
     continue
   }
   set inst [$block findInst $name]
