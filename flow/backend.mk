@@ -97,9 +97,12 @@ $(ECO_DB): $(STAMPS)/eco_shift
 	ECO_CORNER=FF ECO_REPAIR=hold ECO_SDC=$(SHIFT_SDC) ECO_ROUTE=1 ECO_INPUT=5_4_eco_hold ECO_OUTPUT=5_5_eco \
 	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_5_eco.log flow/eco.tcl
 
-# hold remnants mended by swaps of threshold flavour: FF func, FF shift, then setup at SS takes back
+# slew and hold remnants mended by swaps of threshold flavour: slew at SS, hold at FF in func and shift
+# mode, then setup at SS takes back hold swaps
 $(SWAP_DB): $(STAMPS)/swap
-	SWAP_CORNER=FF SWAP_SDC=$(FUNC_SDC) SWAP_CHECK=hold SWAP_INPUT=5_5_eco SWAP_OUTPUT=5_6_swap_func \
+	SWAP_CORNER=SS SWAP_SDC=$(FUNC_SDC) SWAP_CHECK=slew SWAP_INPUT=5_5_eco SWAP_OUTPUT=5_6_swap_slew \
+	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_6_swap_slew.log flow/eco_swap.tcl
+	SWAP_CORNER=FF SWAP_SDC=$(FUNC_SDC) SWAP_CHECK=hold SWAP_INPUT=5_6_swap_slew SWAP_OUTPUT=5_6_swap_func \
 	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_6_swap_func.log flow/eco_swap.tcl
 	SWAP_CORNER=FF SWAP_SDC=$(SHIFT_SDC) SWAP_CHECK=hold SWAP_INPUT=5_6_swap_func SWAP_OUTPUT=5_6_swap_shift \
 	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_6_swap_shift.log flow/eco_swap.tcl

@@ -3,19 +3,21 @@ source flow/common.tcl
 source flow/backend_setup.tcl
 source flow/corners.tcl
 
-# hold remnants on the routed database, mended by swapping path cells to a slower threshold flavour of
-# the same footprint, which needs no new wire; sessions: hold at FF in func mode, hold at FF in shift
-# mode, then setup at SS in func mode, which takes back any swap on a path that it finds missing
+# slew and hold remnants on the routed database, mended by threshold swaps of the same footprint, which
+# need no new wire; sessions: slew at SS, hold at FF in func mode, hold at FF in shift mode, then setup
+# at SS in func mode, which takes back any hold swap on a path that it finds missing
 set corner $::env(SWAP_CORNER)
 set sdc $::env(SWAP_SDC)
 set check $::env(SWAP_CHECK)
 set output $::env(SWAP_OUTPUT)
 set swap_list $build_dir/objects/5_6_swaps.txt
+set slew_list $build_dir/objects/5_6_slew_swaps.txt
 
 # sign-off read shift-mode hold at FF 4.3 ps below this flow's figure on the rerouted block (run G2:
 # -4.0 ps against +0.3 ps), so the swaps aim 10 ps above zero; setup keeps the repair's own margin
 set swap_hold_margin 10
 set swap_setup_margin 3
+set swap_slew_limit 288
 
 read_stage $::env(SWAP_INPUT)
 read_corners [list $corner]
@@ -39,14 +41,62 @@ proc master_name {cell} {
   return [get_property [get_lib_cells -of_objects $cell] name]
 }
 
-set swaps {}
-if {[file exists $swap_list] && $::env(SWAP_INPUT) ne "5_5_eco"} {
-  set in [open $swap_list]
-  set swaps [string trim [read $in]]
-  close $in
+proc faster_master {master} {
+  foreach from {_75t_R _75t_L} {
+    if {[string match *$from $master]} {
+      set name [string range $master 0 end-[string length $from]]_75t_SL
+      set cells [get_lib_cells -quiet */$name]
+      return [expr {$cells eq "" ? "" : [lindex $cells 0]}]
+    }
+  }
+  return ""
 }
 
-if {$check eq "hold"} {
+set swaps {}
+set slew_swaps {}
+if {$check ne "slew"} {
+  foreach {file name} [list $swap_list swaps $slew_list slew_swaps] {
+    if {[file exists $file]} {
+      set in [open $file]
+      set $name [string trim [read $in]]
+      close $in
+    }
+  }
+}
+set slew_cells [dict create]
+foreach swap $slew_swaps {
+  dict set slew_cells [lindex $swap 0] 1
+}
+
+if {$check eq "slew"} {
+  # the route of the repair's last session lengthens some nets after its slew repair (run G8: a scan
+  # flop output from 87 to 151 um, 0.386 ns against 0.32), so drivers within 10% of the limit take the
+  # fast flavour, and the hold sessions leave them alone
+  set_max_transition $swap_slew_limit [current_design]
+  tee -variable slew_log -quiet {report_check_types -max_slew -violators}
+  foreach line [split $slew_log \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    set master [master_name $cell]
+    set faster [faster_master $master]
+    if {$faster eq "" || [dict exists $slew_cells $name]} {
+      continue
+    }
+    replace_cell $cell $faster
+    lappend slew_swaps [list $name $master [get_property $faster name]]
+    dict set slew_cells $name 1
+  }
+  puts "slew drivers swapped to the fast flavour: [llength $slew_swaps]"
+  tee -variable slew_log -quiet {report_check_types -max_slew -violators}
+  puts "pins over [format %.0f $swap_slew_limit] ps after the swaps: [regexp -all {VIOLATED} $slew_log]"
+} elseif {$check eq "hold"} {
   # the scan inputs in func mode and the data inputs in shift mode, as in the repair before routing
   unset_case_analysis [get_ports scan_en]
   set margin $swap_hold_margin
@@ -64,7 +114,7 @@ if {$check eq "hold"} {
         set cell [get_cells -of_objects $pin]
         set master [master_name $cell]
         set slower [slower_master $master]
-        if {$slower eq ""} {
+        if {$slower eq "" || [dict exists $slew_cells [get_full_name $cell]]} {
           continue
         }
         replace_cell $cell $slower
@@ -104,9 +154,11 @@ if {$check eq "hold"} {
 }
 
 file mkdir [file dirname $swap_list]
-set out [open $swap_list w]
-puts $out [join $swaps \n]
-close $out
+foreach {file list} [list $swap_list $swaps $slew_list $slew_swaps] {
+  set out [open $file w]
+  puts $out [join $list \n]
+  close $out
+}
 puts "cells swapped to a slower flavour: [llength $swaps]"
 
 report_worst_slack -min

@@ -104,8 +104,8 @@ registers_clocked_bad:
 	if BUILD_DIR=$$bad CHECK_DB=$$bad/2_1_floorplan.odb MODE=func $(OPENROAD) flow/check_clocked.tcl > $$log 2>&1; then \
 	  echo "registers_clocked_bad FAIL: check_clocked passed the netlist with its open clock gates kept"; exit 1; \
 	elif grep -q "^FAIL: func mode: 0 register clock pins without a clock, [1-9][0-9]* without their active edge (.*u_retune\." $$log; then \
-	  echo "registers_clocked_bad PASS: check_clocked found the registers behind the open clock gates"; \
 	  grep "^FAIL" $$log | cut -c1-160; \
+	  echo "registers_clocked_bad PASS: check_clocked found the registers behind the open clock gates"; \
 	else \
 	  tail -n 5 $$log; echo "registers_clocked_bad FAIL: check_clocked failed other than on those registers (see $$log)"; exit 1; \
 	fi
