@@ -8,6 +8,7 @@ GRT_SHIFT_SS_DB := $(BUILD_DIR)/5_1_grt_shift_SS.odb
 ROUTE_DB := $(BUILD_DIR)/5_2_route.odb
 ECO_SETUP_DB := $(BUILD_DIR)/5_3_eco_setup.odb
 ECO_HOLD_DB := $(BUILD_DIR)/5_4_eco_hold.odb
+ECO_SHIFT_DB := $(BUILD_DIR)/5_4_eco_shift.odb
 ECO_DB := $(BUILD_DIR)/5_5_eco.odb
 SWAP_DB := $(BUILD_DIR)/5_6_swap.odb
 FINAL_DB := $(BUILD_DIR)/6_final.odb
@@ -53,6 +54,8 @@ $(STAMPS)/eco_hold: $(ECO_SETUP_DB) stamps_always
 	@$(STAMP) $@ $(ECO_SETUP_DB) $(FUNC_SDC) flow/eco.tcl flow/extract.tcl $(ROUTE_SETUP)
 $(STAMPS)/eco_shift: $(ECO_HOLD_DB) stamps_always
 	@$(STAMP) $@ $(ECO_HOLD_DB) $(SHIFT_SDC) flow/eco.tcl flow/extract.tcl $(ROUTE_SETUP)
+$(STAMPS)/eco_slew: $(ECO_SHIFT_DB) stamps_always
+	@$(STAMP) $@ $(ECO_SHIFT_DB) $(FUNC_SDC) flow/eco.tcl flow/extract.tcl $(ROUTE_SETUP)
 $(STAMPS)/swap: $(ECO_DB) stamps_always
 	@$(STAMP) $@ $(ECO_DB) $(BUILD_DIR)/objects/5_5_eco.spef $(FUNC_SDC) $(SHIFT_SDC) flow/eco_swap.tcl $(BACKEND_SETUP)
 $(STAMPS)/finish: $(SWAP_DB) stamps_always
@@ -84,7 +87,7 @@ $(ROUTE_DB): $(STAMPS)/drt
 	$(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_2_route.log flow/drt.tcl
 
 # repair of what remains on the routed database: crossings, design rules and setup at SS, hold at FF in
-# both modes, then one incremental route of every touched net and of the nets beside new or moved cells
+# both modes, slew at SS, then one detailed route of every net
 $(ECO_SETUP_DB): $(STAMPS)/eco_setup
 	ECO_CORNER=SS ECO_REPAIR=setup ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco_setup \
 	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco_setup.log flow/eco.tcl
@@ -93,8 +96,13 @@ $(ECO_HOLD_DB): $(STAMPS)/eco_hold
 	ECO_CORNER=FF ECO_REPAIR=hold ECO_INPUT=5_3_eco_setup ECO_OUTPUT=5_4_eco_hold \
 	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_4_eco_hold.log flow/eco.tcl
 
-$(ECO_DB): $(STAMPS)/eco_shift
-	ECO_CORNER=FF ECO_REPAIR=hold ECO_SDC=$(SHIFT_SDC) ECO_ROUTE=1 ECO_INPUT=5_4_eco_hold ECO_OUTPUT=5_5_eco \
+$(ECO_SHIFT_DB): $(STAMPS)/eco_shift
+	ECO_CORNER=FF ECO_REPAIR=hold ECO_SDC=$(SHIFT_SDC) ECO_INPUT=5_4_eco_hold ECO_OUTPUT=5_4_eco_shift \
+	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_4_eco_shift.log flow/eco.tcl
+
+# slew at SS on the global route of every session's nets, then the detailed route
+$(ECO_DB): $(STAMPS)/eco_slew
+	ECO_CORNER=SS ECO_REPAIR=slew ECO_ROUTE=1 ECO_INPUT=5_4_eco_shift ECO_OUTPUT=5_5_eco \
 	  $(BACKEND_OPENROAD) -log $(BUILD_DIR)/logs/5_5_eco.log flow/eco.tcl
 
 # slew and hold remnants mended by swaps of threshold flavour: slew at SS, hold at FF in func and shift

@@ -27,9 +27,11 @@ dont_use_cells $repair_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
 # extraction drops the router's patches from the block in memory, and a block written after it came out
 # with 4,400 corner-spacing markers (run G1), so the parasitics come from a session of their own
-set ::env(EXTRACT_STAGE) $::env(ECO_INPUT)
-exec openroad -no_init -no_splash -exit -log $build_dir/logs/${output}_extract.log flow/extract.tcl >@ stdout 2>@ stderr
-read_spef $build_dir/objects/$::env(ECO_INPUT).spef
+if {$repair ne "slew"} {
+  set ::env(EXTRACT_STAGE) $::env(ECO_INPUT)
+  exec openroad -no_init -no_splash -exit -log $build_dir/logs/${output}_extract.log flow/extract.tcl >@ stdout 2>@ stderr
+  read_spef $build_dir/objects/$::env(ECO_INPUT).spef
+}
 
 proc net_signature {net} {
   set pins {}
@@ -45,6 +47,33 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set before [$net getName] [net_signature $net]
   }
+}
+
+# nets of the earlier sessions have guides but no wires yet, so slew is judged on the global route; a
+# port buffer that the shift session moved by 0.9 um took the scan_out[11] net from 121 to 200 um of
+# guides, and sign-off read 0.386 ns against 0.32 after the detailed route (run G8)
+proc dont_use {name} {
+  foreach pattern $::repair_dont_use {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc slew_violators_on_guides {} {
+  estimate_parasitics -global_routing
+  tee -variable slew_log -quiet {report_check_types -max_slew -max_capacitance -violators}
+  set pins {}
+  foreach line [split $slew_log \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+if {$repair eq "slew"} {
+  set slew_before [slew_violators_on_guides]
+  puts "pins over their slew or capacitance limit on the global route: [llength $slew_before]"
 }
 report_clock_slack $report_dir/${output}_before.txt
 report_worst_slack -min
@@ -98,6 +127,38 @@ switch $repair {
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
     set_case_analysis $scan_value [get_ports scan_en]
+  }
+  slew {
+    # the resizer cannot build a tree from guides read back for every net (RSZ-0074), so the driver of
+    # each violating net takes the strongest drive of its own function and flavour
+    set upsized 0
+    foreach pin $slew_before {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+      if {$driver eq ""} {
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set master [get_property [get_lib_cells -of_objects $cell] name]
+      if {![regexp {^(\w+?)x(\d+)(_ASAP7_75t_\w+)$} $master -> family strength flavour]} {
+        continue
+      }
+      set strongest $master
+      set best $strength
+      foreach candidate [get_lib_cells -quiet */${family}x*$flavour] {
+        set name [get_property $candidate name]
+        if {[regexp "^${family}x(\\d+)${flavour}\$" $name -> other] && $other > $best && $other <= 4 * $strength
+            && ![dont_use $name]} {
+          set strongest $name
+          set best $other
+        }
+      }
+      if {$strongest ne $master} {
+        replace_cell $cell [lindex [get_lib_cells */$strongest] 0]
+        puts "slew: [get_full_name $cell] from $master to $strongest"
+        incr upsized
+      }
+    }
+    puts "slew drivers upsized: $upsized"
   }
 }
 detailed_placement
@@ -168,16 +229,21 @@ if {$route} {
   puts $nets_report "nets without wires before the global route, from every session: $unrouted"
 }
 puts $nets_report "after global route: [llength $unguided] nets without guides"
-close $nets_report
 if {[llength $unguided] > 0} {
+  close $nets_report
   fail "[llength $unguided] nets without guides after the global route: [lrange $unguided 0 9]"
 }
+if {$repair eq "slew"} {
+  set slew_after [slew_violators_on_guides]
+  puts $nets_report "pins over their slew or capacitance limit on the global route: [llength $slew_before] before the repair, [llength $slew_after] after"
+}
+close $nets_report
 
 if {$route} {
   # the router finds access points only for the pins of nets that it routes, and stopped in its second
   # pass on an untouched net that it had taken up beside a violation (DRT-1231, run G2, with the nets
   # within 0.5 um of new cells already taken up), so every net is routed again from its guides
-  if {$unrouted > 0} {
+  if {$unrouted > 0 || $created > 0 || $changed > 0} {
     set taken_up 0
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
