@@ -569,8 +569,9 @@ database where that is not built yet.
      - pins, supply pins on M7, obstructions as in `Layers and
        obstructions`_
    * - Liberty
-     - ``6_final_SS.lib``, ``6_final_FF.lib``
-     - timing model of the functional mode at SS and at FF
+     - ``6_final_SS_max.lib``, ``6_final_SS_min.lib``,
+       ``6_final_FF_max.lib``, ``6_final_FF_min.lib``
+     - late and early views of the functional mode at SS and at FF
    * - netlist
      - ``6_final.v``
      - final Verilog netlist with scan chains, clock trees and repair
@@ -599,91 +600,163 @@ therefore load only in OpenROAD or OpenSTA where that file is installed. For
 any other tool, each call of ``at_mean_arrival`` must be replaced by the
 clock and reference pin that it returns on the final database.
 
-Each Liberty file is written by ``write_timing_model`` in a session with its
-corner alone, because with several corners loaded the fast model takes the
-slow clock-to-output. The constraints for it are the functional SDC without
-its driving cells, since the tool would count the driver of a port into
-each arc and the top adds its driver again. The tool leaves out
-``set_timing_derate``, so the models carry neither the 5% on-chip variation
-nor the 10% derate of the macros, and one clock-to-output table serves
-early and late. The top applies its own derate to the arcs of the block. No
-TT model and no shift-mode model is built.
+The Liberty views are written by ``flow/port_liberty.tcl`` from the
+block's own timing. For each corner one OpenROAD session reads the final
+database, the SPEF of that corner and the functional SDC without its
+driving cells, and sets the clock uncertainty to 0, since the top drives
+the pins with its own cells and applies its own uncertainty. The derates
+of the SDC stay in (0.95 and 1.05 on all cells and nets, 0.90 and 1.10 on
+the macros), so the arcs already carry the on-chip variation of the block.
+With several corners loaded in one session the fast view would take the
+slow delays, so each corner has a session of its own. No TT view and no
+view of the shift mode is written.
 
-The tool relates an arc to the port where its clock is defined. For the
-models, clk_d2 and clk_d4 are defined at the ``clk_fs`` port as well as at
-the bypass muxes, so every arc of the clk_fs family is related to
-``clk_fs``. The table gives the arcs of the views of run G3 at both
-corners. Each arc starts at the clock pin and so includes the insertion
-delay of the block.
+The session times the port paths at three transitions of the clock pins
+(10, 30 and 60 ps), five transitions of the other inputs (10, 40, 100, 150
+and 200 ps) and five output loads (2, 8, 20, 35 and 50 fF), which are the
+table points of the views, and also halfway between neighbouring points.
+The late figures go into ``6_final_<corner>_max.lib`` and the early ones
+into ``6_final_<corner>_min.lib``. Both files carry the same setup and
+hold constraints. A table read between its points must never give the top
+an optimistic figure, so each table point is moved to its pessimistic side
+by the largest error of that reading at the halfway points next to it, and
+by a further 1 ps, because the timer's figures are not smooth at that
+scale. The
+session prints the largest move of each kind of arc at the end of its log.
+
+Every arc starts at a clock pin and so includes the insertion delay of the
+block. The arcs of clk_d2 and clk_d4 are related to ``clk_fs``, at the
+rising edge of ``clk_fs`` that coincides with the edge of the divided
+clock. An input constraint is the late data delay from the pin plus the
+setup time less the early latency of the capturing register, and the late
+latency plus the hold time less the early data delay for hold.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 14 42
+   :widths: 36 12 30 22
 
    * - Ports
      - Related pin
      - Arcs
-   * - ``mod_*_sample``, ``mod_*_dither``, ``mod_d4_phase``, ``rst_fs_n``,
-       ``scan_in[9:0]``, ``scan_out[9:0]``
+     - Table axes
+   * - ``mod_*_sample``, ``tune_state``, ``scan_in[14:0]``
      - ``clk_fs``
-     - each arc three times, with equal values
-   * - ``mod_*_loop``, ``tune_state``, ``dfe_i``, ``dfe_q``, ``dfe_valid``,
-       ``scan_in[14:10]``, ``scan_out[14:10]``
-     - ``clk_fs``
-     - once each, at the clk_fs period
-   * - ``reg_*``, ``rst_reg_n``, ``scan_in[15]``, ``scan_out[15]``
+     - setup_rising, hold_rising
+     - ``clk_fs`` and data transition
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       ``scan_in[15]``
      - ``clk_reg``
-     - once each
+     - setup_rising, hold_rising
+     - ``clk_reg`` and data transition
+   * - ``rst_fs_n``, ``rst_reg_n``
+     - ``clk_fs``, ``clk_reg``
+     - setup_rising of the first synchronizer stage
+     - clock and data transition
+   * - ``mod_*_dither``, ``mod_d4_phase``, ``mod_*_loop``,
+       ``scan_out[14:0]``
+     - ``clk_fs``
+     - rising_edge, late in ``_max``, early in ``_min``
+     - ``clk_fs`` transition, load
+   * - ``reg_ack``, ``reg_rdata``, ``scan_out[15]``
+     - ``clk_reg``
+     - rising_edge
+     - ``clk_reg`` transition, load
    * - ``dfe_clk``
+     - ``clk_fs``
+     - rising_edge, the latency of ``dfe_clk`` at its pin, rise and fall
+     - ``clk_fs`` transition, load on ``dfe_clk``
+   * - ``dfe_i``, ``dfe_q``, ``dfe_valid``
      - ``dfe_clk``
-     - one rising and one falling arc, related to the port itself, with
-       values down to about -1.8 ns
-   * - ``clk_reg``
+     - rising_edge, the data at the pin against ``dfe_clk`` at its pin
+     - ``dfe_clk`` transition, load
+   * - ``clk_fs``, ``clk_reg``, ``test_mode``, ``scan_en``
      - none
-     - a clock tree path, 142 to 211 ps at SS
+     - none
+     -
 
-A top that reads the models must do the following:
+``dfe_clk`` is an inout pin in the views, because OpenSTA takes no arc from
+an output pin (STA-1212), and the DFE outputs are related to it. Their arcs
+hold the data at the pin less ``dfe_clk`` at its pin, as the block's own
+check counts them, with the credit for the clock path that the launching
+registers share with ``dfe_clk`` taken in. The data and the clock leave
+on nets of their own, so the arcs are tabled over the transition of
+``dfe_clk``, which follows its load, and the load of the output. In a top
+the launch and the capture of a DFE output both pass the latency arc of
+``dfe_clk``, and the top's reconvergence credit takes its early and late
+spread out again.
 
-1. Time the ports of the divided clocks over their own periods. Their arcs
-   are related to ``clk_fs``, so the top would otherwise check them over
-   one clk_fs cycle. It sets a multicycle path of 4 for setup and 3 for
-   hold, in clk_fs cycles, on the clk_d4 ports (loop codes, ``tune_state``,
-   the DFE outputs and scan chains 11 to 14) and of 2 and 1 on scan chain
-   10, or it times these ports against divided clocks of its own.
-2. Leave out the arcs of ``dfe_clk``. OpenSTA warns STA-1212 (timing group
-   from output port) when it reads them and drops them. No arc leads from
-   ``clk_fs`` to ``dfe_clk``, so the top defines ``dfe_clk`` at the pin of
-   the block as a clock divided by 4 from ``clk_fs``, sets its delay behind
-   the ``clk_fs`` pin to the latency in the row ``dfe_clk`` port of the
-   Clock Table, and times the DFE outputs against it.
-3. Add no latency of the Clock Table to the other arcs, since they already
+The resets carry the setup time of their first synchronizer stage. Inside
+the block each is bounded by one clk_d4 period from the pin to that stage
+with clock latency ignored, and the top bounds its reset paths in the same
+way, with ``set_max_delay -ignore_clock_latency`` and ``set_false_path
+-hold``.
+
+A top that reads the views must do the following:
+
+1. Read the two files of one corner, ``read_liberty -max
+   6_final_SS_max.lib`` and ``read_liberty -min 6_final_SS_min.lib`` (or
+   the FF pair).
+2. Define ``dfe_clk`` at the pin of the block, ``create_generated_clock
+   -name dfe_clk -source [get_pins u_block/clk_fs] -divide_by 4 [get_pins
+   u_block/dfe_clk]``, propagate it, and time the DFE outputs against it.
+   The latency comes from the arc of ``dfe_clk``, so no latency of the
+   Clock Table is added.
+3. In OpenSTA, set the transition of ``dfe_clk`` to that at the pin once
+   the top's load on it is known. OpenSTA starts a generated clock at its
+   source pin with the transition of ``set_clock_transition``, 0 ps unless
+   set, and reads an inout pin as the larger of that and the transition
+   that drives it, so the clock's transition is cleared first::
+
+      set_clock_transition 0 [get_clocks dfe_clk]
+      set pin [get_pins u_block/dfe_clk]
+      set_clock_transition -rise [get_property $pin slew_max_rise] [get_clocks dfe_clk]
+      set_clock_transition -fall [get_property $pin slew_max_fall] [get_clocks dfe_clk]
+
+   The first row of the DFE tables, at 0 ps, holds the least favourable
+   value of each column, so a top that leaves the transition unset gets a
+   pessimistic figure.
+4. Derate its own cells and nets but not the arcs of the block, which
+   carry the block's derates, for example ``set_timing_derate -cell_delay
+   -early 1.0 [get_cells u_block]`` and the same with ``-late`` and with
+   ``-cell_check``.
+5. Time the other ports of the divided clocks over their own periods.
+   Their arcs are related to ``clk_fs``, so the top would otherwise check
+   them over one clk_fs cycle. It sets a multicycle path of 4 for setup
+   and 3 for hold, in clk_fs cycles, on the loop codes, ``tune_state`` and
+   scan chains 11 to 14, and of 2 and 1 on scan chain 10, or it times these
+   ports against divided clocks of its own.
+6. Add no latency of the Clock Table to the arcs, since they already
    include the insertion delay (see `Insertion delay`_).
 
 The area of the cell in each Liberty file is that of the standard cells
-and macros of the netlist (11,841.047 um2 in the views of run G3), not of
-the outline, and is about half of the 22,549 um2 of the die. A top must
-take the outline for floorplanning from the abstract LEF.
+and macros of the netlist, not of the outline, and is about half of the
+22,549 um2 of the die. A top must take the outline for floorplanning from
+the abstract LEF.
 
-``make liberty_compare`` checks each model against the block. For each
-corner it times the finished database flat with its SPEF and the functional
-SDC, then the Liberty cell in a wrapper with the same clocks, drivers, loads
-and derates, and compares the port figures of both at the first and last bit
-of each interface: setup and hold at the sample and register inputs,
-clock-to-output at the dither, loop-code, DFE and register outputs, and the
-``dfe_clk`` latency with the DFE outputs against it. A difference over
-5 ps fails, since an error of that size would take most of the 8 ps hold
-margin that the routed-database repair leaves. The
-reports are ``build/outflow_dec/reports/liberty_compare_SS.txt`` and
-``liberty_compare_FF.txt``, and the result goes into the record of the run
-that built the views. ``make liberty_compare_bad`` confirms that the
-comparison flags ``reg_rdata[0]`` scaled by 1.05 in the SS model. Sign-off
-at the top level does not hold the Liberty of a block against its layout,
-so this comparison is the only check of the models.
+``make liberty_compare`` checks the views against the block. For each
+corner it times the finished database flat with its SPEF and the
+functional SDC without driving cells and clock uncertainty, and the two
+views in a one-cell wrapper read as above. It does so at sixteen
+conditions, two inside each cell of the tables and off their halfway
+points, and compares every figure of every port early and late: setup and
+hold at each input, clock-to-output at each output, the latency of
+``dfe_clk`` and each DFE output against it. A figure fails when it differs
+from the block's by more than 5 ps, since an error of that size would take
+most of the 8 ps hold margin that the routed-database repair leaves, or
+when it is optimistic at all, which means a late figure below the block's
+or an early one above it. A port other than the clock pins, ``test_mode``
+and ``scan_en`` without a figure also fails. The reports are
+``build/outflow_dec/reports/liberty_compare_SS.txt`` and
+``liberty_compare_FF.txt``. ``make liberty_compare_bad`` confirms that the
+comparison rejects the SS late view with the tables of ``reg_rdata[0]``
+scaled by 1.05, as over the bound, and by 0.99, as optimistic. Sign-off at
+the top level does not hold the Liberty of a block against its layout, so
+this comparison is the only check of the views.
 
 The two macro types have a typical timing view only, so the Liberty views,
-the comparison and all timing figures through a macro are estimates. The
-constraints of the block derate the macros by 10% at every corner (see
-`Clocks`_).
+the comparison and all timing figures through a macro are estimates, and
+the views say so in their comment. The constraints of the block derate the
+macros by 10% at every corner (see `Clocks`_).
 
 
 Analyses at hand-off
