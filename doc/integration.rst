@@ -267,9 +267,9 @@ The same holds for the register bus against the clk_reg latency. The
 latencies of the Clock Table serve this balancing of the top-level clock
 tree. The arcs of the Liberty views start at the clock pins and already
 include the insertion delay of the block, so a top that times the block
-with them must not add the Clock Table's latency again. The only latency
-that the views lack is that of ``dfe_clk`` at its port, which the top takes
-from the Clock Table (see `Hand-off views`_).
+with them must not add the Clock Table's latency again. The latency of
+``dfe_clk`` at its port is the arc of that pin in the views, so the top
+takes it from there and not from the Clock Table (see `Hand-off views`_).
 
 
 Port budgets

@@ -14,3 +14,7 @@ G5,dc2e0a3,"clean build, full sign-off",24,52104,55.29,187.218 x 116.910,63.1,0,
 G6,19dd2cc,"clean build, full sign-off",24,52561,,187.218 x 116.910,11.7,0,10.0,,10.0,0,"128 nets open after the repair (53 clk_fs crossing buffers, 75 hold buffers)","clock gates with a tied-high enable taken out: hold at FF +10.0 ps, agreeing with the flow; SIGNOFF FAIL on nets created by the repair's earlier sessions, which the incremental global route left without guides; figures read with those nets unextracted"
 G7b,e191b43,"repair to sign-off on the build of G6",24,52561,,187.218 x 116.910,9.5,0,10.0,,9.7,0,"routing, deck and LVS clean; slew 6 pins of one net over 0.32 ns","full global route in the repair's last session: no net open; SIGNOFF FAIL on slew (0.355 ns); with the slew swaps of 8bb9285 on the same database, parasitics, electrical and slack passed"
 G7,8bb9285,"clean build (resumed twice), full sign-off",24,52561,55.66,187.218 x 116.910,9.5,0,10.0,3557.1,9.7,0,"routing, deck and LVS clean","SIGNOFF PASS; own clock table missed clk_fs/clk_d4 at SS (81.3 ps against 80) on a placement that diverged from G5's (wire length 467,587 um against 368,771); 19dd2cc, e191b43 and 8bb9285 taken back"
+P2,9b2d4d3,global route,24,,,187.218 x 116.910,72.3,0,,,,0,not routed,"placement of the 1.1 netlist (G8), the 1.0 netlist and the 1.0 netlist with 316 cells resized: legalized wire within 0.2%, global route wire within 0.4%; setup at global route +26.9 to +73.9 ps"
+G8,9b2d4d3,"clean build, sign-off stopped after electrical",24,,,187.218 x 116.910,79.3,0,10.0,3572.1,4.8,0,not run,"SIGNOFF FAIL on slew: a scan output net lengthened from 87 to 151 um by the repair's last route, 0.386 ns; no net open after any repair session"
+G9,d9967d4,"repair to sign-off on a copy of G8's build",24,,,187.218 x 116.910,80.5,0,10.0,3572.4,4.4,0,"routing, deck and LVS clean","slew judged on the global route before the last detailed route: electrical passed; SIGNOFF FAIL on gatesim of the final netlist (release edge one clk_d4 period late)"
+G10,d9967d4,"clean build, full sign-off",24,54283,56.10,187.218 x 116.910,80.5,0,10.0,3572.4,4.4,0,"routing, deck and LVS clean","SIGNOFF FAIL on gatesim of the final netlist, as G9 and G8; clock table met, clk_fs/clk_d4 at SS 75.0 ps"

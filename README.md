@@ -41,42 +41,46 @@ checks and clock table met every target.
 
 ## Status
 
-This is release 1.0 of the block. The RTL is frozen (see the
-specification, RTL freeze). Run G5 (commit dc2e0a3, whose flow main
-keeps) ended in SIGNOFF PASS from an empty build folder, with the own
-scan shift, reset, threshold and clock table checks passing, so every
-target that sign-off and the own checks measure is met. The comparison
-of the Liberty views with the block stays open, so `signoff/pending` is
-not empty and the release run of sign-off was not made. Its tree
-stage delays the whole clk_d2 tree at its root toward the clk_d4 side of
-the half-band hand-off, which brought that crossing from 86.9 ps (run G3)
-to 50.5 ps at SS.
+Release 1.0 is the signed-off release of the block. The RTL is frozen
+(see the specification, RTL freeze). Run G5 (commit dc2e0a3) ended in
+SIGNOFF PASS from an empty build folder, with the own scan shift, reset,
+threshold and clock table checks passing, and the table above gives its
+figures.
+
+The flow on main is that of release 1.1, which is not signed off. Its
+synthesis takes out clock gates whose enable abc tied high, the flow stops
+after placement on a register clock pin without its active edge or an
+unconstrained endpoint, placement seeds each cell by a checksum of its
+name and keeps no buffer of its timing-driven steps, and each session of
+the repair on the routed database routes its own nets globally, with a
+last session that judges slew at SS on the global route before the
+detailed route. Run P2 placed three netlists with this flow and found
+their wire lengths within 0.4% of each other. Run G10, a `make signoff`
+from an empty build folder on commit d9967d4, gave setup +80.5 ps at SS,
+hold +10.0 ps at FF in func mode and no net open after any repair
+session, but sign-off failed on the gate-level simulation of the final
+netlist. The Liberty views are now written from the block's own port
+timing, late and early per corner, and `make liberty_compare` passed on
+the final database of run G8 at SS and FF (worst 3.3 ps, none
+optimistic). With `signoff/pending` not empty, the release run of
+sign-off was not made.
 
 Open:
 
-- the Liberty views (`liberty_compare` in `signoff/pending`), which
-  `write_timing_model` writes without on-chip variation, with one
-  clock-to-output table and without the latency of `dfe_clk`, so that
-  `make liberty_compare` fails (on G5's database 50 figures over 5 ps at
-  SS and 36 at FF, 12 missing at each, as in run V1);
-- hold at FF on one scan input of `u_retune` (`data_word[0][2]` to the SI
-  pin of `state_valid[0]`), met by 0.027 ps in G5. The register sits behind
-  one of two clock gates whose enable synthesis tied high, and OpenSTA
-  passes no edge through such a gate, so the flow does not time the
-  registers behind them, while sign-off does.
-
-Runs G6 and G7 tried a flow that takes those gates out before placement,
-routes the whole block globally again in the repair (its incremental
-global route had left open the nets that its earlier sessions created),
-and mends slew remnants of that reroute by swaps. Each fix did what it
-was meant to, and G7 ended in SIGNOFF PASS, but on a placement that
-diverged from G5's (27% more wire, setup +9.5 ps at SS), and its clock
-table missed the clk_fs/clk_d4 crossing at SS by 1.3 ps. The three
-commits were taken back, so the flow is G5's. The findings stand as
-weaknesses of that flow: the untimed registers above, open nets whenever
-the repair's earlier sessions create nets that its incremental global
-route does not take up (not triggered on G5's placement), and a global
-placement that can diverge on a small change of the netlist.
+- the gate-level simulation of the final netlist of the 1.1 flow
+  (`gatesim` in `signoff/pending`). Every bench test finds the release
+  edge of the sample domains one clk_d4 period late (runs G8 to G10),
+  while the synthesized netlist passes and both equivalence checks pass;
+- the Liberty comparison (`liberty_compare` in `signoff/pending`), which
+  passes on G8's database but has not been run on a signed-off one;
+- the clk_fs/clk_d4 crossing at SS, 75.0 ps in G10 against 67.2 ps in G5
+  (target 80 ps);
+- shift-mode hold at FF of +4.4 ps in G10 on a `u_reg_port` path, below
+  the repair's 8 ps margin, because the last detailed route of every net
+  takes about 3 ps from hold buffers placed before it (run G8);
+- the slew session estimates nets from guides that miss some pins
+  (EST-0026 on about 1,000 pins), so a detour on such a net is judged on
+  a partial route.
 
 Known notes of a passing run: `signoff run --early` notes that the
 multicycle paths of the snapshot bus (`constraints/func.sdc`, clk_fs to
@@ -89,8 +93,12 @@ The project's own checks run in CI on the placement and, under
 `make signoff`, on the final database, each beside a bad input that it must
 reject: a scan shift simulation through all 16 chains, a four-state reset
 simulation of the RTL in Icarus in which no output may be unknown after
-reset, the SLVT share and utilization, and the clock table of insertion
-delay and skew. `make liberty_compare` compares the Liberty views with the
+reset, the SLVT share and utilization, the register clock check of both
+modes (its bad input is the netlist that synthesis gives with
+`KEEP_OPEN_CLOCK_GATES=1`), and the clock table of insertion delay and
+skew. `make placement_compare` places the 1.0 netlist, rebuilt that way,
+and a copy with every 75th cell resized beside the main build, and prints
+the comparison of run P2. `make liberty_compare` compares the Liberty views with the
 block's own timing.
 
 ## Use
@@ -121,15 +129,16 @@ limits).
 | `make signoff` | the whole flow to GDS and the hand-off views, `signoff run signoff/outflow_dec.toml`, then the own checks and the clock table on the final database (`SIGNOFF_ARGS=--record` records the figures) |
 | `make finish` | the flow to the filled, routed and repaired database, its netlist and its GDS |
 | `make views` | the hand-off views below; it runs the flow to the final database first if that is not built |
-| `make liberty_compare` | port paths of each interface timed in each Liberty model against the block itself, within 5 ps (`liberty_compare_bad` must flag an arc scaled by 1.05) |
+| `make liberty_compare` | every figure of every port of the Liberty views, early and late at SS and FF, read by a one-cell top as `doc/integration.rst` gives, against the block's flat timing at 16 conditions between the table points: within 5 ps and never optimistic (`liberty_compare_bad` must reject `reg_rdata[0]` scaled by 1.05 and by 0.99) |
 | `make clock_table` | insertion delay and skew per clock and at each crossing, at SS and FF, against the targets, written to `doc/clock_table.rst` (`CLOCK_TABLE_RUN` names the run) |
 | `make own_checks` | scan shift, four-state reset and threshold-share checks, each with its bad input |
 | `make place report_modes` | synthesis through placement repair, then setup and hold per clock in both modes |
 | `make cases` | the bench vectors from the reference model (`model/make_cases.py`) |
 | `make clean` | removes `build/outflow_dec` and `build/signoff` |
 
-From an empty build folder, `make views` takes about 100 minutes on eight
-processors and `make signoff` about 110, of which detailed route and the
+From an empty build folder, on a machine of 15 processors (AMD EPYC,
+2.45 GHz) and 47 GB, `make views` took about 100 minutes on eight
+processors and `make signoff` about 110 in run G5, of which detailed route and the
 repair's second detailed route are 35 minutes each. Detailed route peaks
 at about 20 GB of memory, and the build folder ends at about 2.5 GB
 (`build/signoff` adds its own reports). The backend stages and the clock
@@ -145,7 +154,7 @@ The views are written to `build/outflow_dec/`:
 |---|---|
 | `6_final.gds` | GDS of the block, with the macros as empty cells (their layout is not part of the kit) |
 | `6_final.lef` | abstract LEF: pins, obstructions up to M7, VDD and VSS on the M7 straps |
-| `6_final_SS.lib`, `6_final_FF.lib` | Liberty timing models, each written in a session with its corner alone |
+| `6_final_SS_max.lib`, `6_final_SS_min.lib`, `6_final_FF_max.lib`, `6_final_FF_min.lib` | Liberty views of the functional mode, late (`read_liberty -max`) and early (`-min`) at each corner, written by `flow/port_liberty.tcl` from the block's own port timing with its derates, one corner a session; estimates, since the SRAM macros have typical timing only |
 | `6_final_SS.spef`, `6_final_FF.spef` | parasitics; one set of extraction rules serves both corners, so the two files are equal |
 | `6_final_func.sdc`, `6_final_shift.sdc` | the block's constraints per mode; they source `/opt/signoff/sdc.tcl` for its clock helpers, so they load where the `signoff` command is installed |
 | `6_final.v` | final netlist |
@@ -160,17 +169,23 @@ then hold at FF in func mode and at FF and SS in shift mode, each in a
 session of its own (`5_1_grt` to `5_1_grt_shift_SS`). The repair on the
 routed database (`flow/eco.tcl`) rebalances the clk_fs crossing registers
 on extracted parasitics, mends slew and setup at SS by swaps of the same
-footprint, adds hold buffers at FF in both modes to an 8 ps margin with
-`scan_en` free, and routes the block again in detail from its guides. The
-swap stage (`flow/eco_swap.tcl`) then moves cells of hold paths within
-10 ps to a slower threshold flavour, which needs no new wire, and takes
-back any swap on a setup path at SS within 3 ps.
+footprint, and adds hold buffers at FF in both modes to an 8 ps margin with
+`scan_en` free (`5_3_eco_setup` to `5_4_eco_shift`). Each session routes
+the nets that it creates or changes globally and stops if a net is left
+without guides. A last session at SS (`5_5_eco`) judges slew on the
+global route of every net, upsizes the drivers that miss, and routes the
+block again in detail from its guides. The nets that each session
+created and changed are in `reports/5_*_nets.txt`. The swap stage
+(`flow/eco_swap.tcl`) then gives drivers of pins within 10% of the slew
+limit their SLVT flavour, moves cells of hold paths within 10 ps to a
+slower threshold flavour, and takes back any such swap on a setup path
+at SS within 3 ps. None of these swaps needs a new wire.
 
 Stages write `build/outflow_dec/` (databases, `logs/`, `reports/`,
 `objects/`) and restart when the content of their inputs changes
 (`flow/stamp.sh`); signoff writes `build/signoff/`. The SPEF of the views
 carries the date on which it was written, so writing the views again also
-restarts the Liberty models and the Liberty comparison.
+restarts the Liberty views and their comparison.
 
 Expected warnings: the floorplan prints PDN-0195 and PDN-0110 where the
 grid's straps cross the macro columns of the banks, and the grid's
