@@ -18,3 +18,4 @@ P2,9b2d4d3,global route,24,,,187.218 x 116.910,72.3,0,,,,0,not routed,"placement
 G8,9b2d4d3,"clean build, sign-off stopped after electrical",24,,,187.218 x 116.910,79.3,0,10.0,3572.1,4.8,0,not run,"SIGNOFF FAIL on slew: a scan output net lengthened from 87 to 151 um by the repair's last route, 0.386 ns; no net open after any repair session"
 G9,d9967d4,"repair to sign-off on a copy of G8's build",24,,,187.218 x 116.910,80.5,0,10.0,3572.4,4.4,0,"routing, deck and LVS clean","slew judged on the global route before the last detailed route: electrical passed; SIGNOFF FAIL on gatesim of the final netlist (release edge one clk_d4 period late)"
 G10,d9967d4,"clean build, full sign-off",24,54283,56.10,187.218 x 116.910,80.5,0,10.0,3572.4,4.4,0,"routing, deck and LVS clean","SIGNOFF FAIL on gatesim of the final netlist, as G9 and G8; clock table met, clk_fs/clk_d4 at SS 75.0 ps"
+V2,a86464b,"Liberty views and comparison on G10",24,,,187.218 x 116.910,,,,,,,,"port views: 18,624 figures per corner, 0 over 5 ps, 0 optimistic, 0 missing at SS and FF; bad input rejected at 1.05 and 0.99"

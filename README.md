@@ -61,8 +61,8 @@ hold +10.0 ps at FF in func mode and no net open after any repair
 session, but sign-off failed on the gate-level simulation of the final
 netlist. The Liberty views are now written from the block's own port
 timing, late and early per corner, and `make liberty_compare` passed on
-the final database of run G8 at SS and FF (worst 3.3 ps, none
-optimistic). With `signoff/pending` not empty, the release run of
+the final databases of runs G8 and G10 at SS and FF (run V2, worst
+3.45 ps, none optimistic). With `signoff/pending` not empty, the release run of
 sign-off was not made.
 
 Open:
@@ -72,7 +72,8 @@ Open:
   edge of the sample domains one clk_d4 period late (runs G8 to G10),
   while the synthesized netlist passes and both equivalence checks pass;
 - the Liberty comparison (`liberty_compare` in `signoff/pending`), which
-  passes on G8's database but has not been run on a signed-off one;
+  passes on the databases of G8 and G10 but has not been run on a
+  signed-off one;
 - the clk_fs/clk_d4 crossing at SS, 75.0 ps in G10 against 67.2 ps in G5
   (target 80 ps);
 - shift-mode hold at FF of +4.4 ps in G10 on a `u_reg_port` path, below
