@@ -2,8 +2,8 @@ Run V2: Liberty views from the block's own port timing
 ======================================================
 
 Run V2 is ``make liberty_compare liberty_compare_bad`` on the final
-database of run G10, in a clone of a86464b whose other flow files equal
-those of G10, so that only the views and the comparison ran. The views
+database of run G10, in a clone of d267d23 (the views of a86464b), whose
+other flow files equal those of G10, so that only the views and the comparison ran. The views
 come from ``flow/port_liberty.tcl``, which times every port path of the
 database with its SPEF, the functional constraints without port drivers
 and clock uncertainty, and the 5% derate, over three clock transitions
