@@ -48,6 +48,10 @@ set target_skew 80
 # coarse buffer (21 to 26 ps at SS) where they lack 30 ps or more, else by a fine one (16 to 18 ps) where
 # they lack 8 ps or more and stay within the clk_fs limit
 set crossing_skew_goal 65
+# on the routed database the goal is 10 ps tighter: a register left unbuffered may lack up to the fine
+# step's need (8 ps), and the later sessions' routes moved the crossing by 2 ps, so that run G10 read
+# 75.0 ps at SS against the goal of 65; aimed at 55, the crossing is left at 55 + 8 + 2 = 65 ps at most
+set eco_crossing_skew_goal 55
 set skew_limit_margin 1
 set skew_coarse_buffer BUFx2_ASAP7_75t_L
 set skew_coarse_need 30

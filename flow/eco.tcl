@@ -85,6 +85,7 @@ switch $repair {
   setup {
     # the crossings judged again on extracted parasitics; new leaf nets have none until routed, and
     # their buffers sit beside their registers
+    set crossing_skew_goal $eco_crossing_skew_goal
     set skew_buffers [balance_crossings clk_fs_eco_skew {}]
     puts "clk_fs crossing delay buffers on extraction: $skew_buffers"
 

@@ -66,7 +66,8 @@ module clock_reset (
       end
       CLEARING: begin
         count_next = sequence_count + 5'd1;
-        if (sequence_count == 5'd3) begin
+        // at or above 3, so that a count from power-up ends the clear within 4 cycles and not after a wrap
+        if (sequence_count >= 5'd3) begin
           state_next = HOLDING;
           count_next = 5'd0;
         end
