@@ -5,10 +5,10 @@ CHECKS_DIR ?= $(BUILD_DIR)/checks
 SCAN_CHAINS ?= $(dir $(CHECKS_DB))scan_chains.tsv
 SCAN_ORDER ?= $(dir $(CHECKS_DB))scan_order.txt
 
-.PHONY: own_checks scan_shift scan_shift_bad reset_x reset_x_bad vt_share vt_share_bad registers_clocked \
-  registers_clocked_bad
+.PHONY: own_checks scan_shift scan_shift_bad reset_x reset_x_bad reset_start reset_start_bad vt_share vt_share_bad \
+  registers_clocked registers_clocked_bad
 
-own_checks: scan_shift scan_shift_bad reset_x reset_x_bad vt_share vt_share_bad registers_clocked registers_clocked_bad
+own_checks: scan_shift scan_shift_bad reset_x reset_x_bad reset_start reset_start_bad vt_share vt_share_bad registers_clocked registers_clocked_bad
 
 # scan shift through every chain of the database's netlist
 scan_shift: $(CHECKS_DB)
@@ -54,6 +54,29 @@ reset_x_bad:
 	  echo "reset_x_bad PASS: reset_x found mod_i_loop unknown after reset"; \
 	else \
 	  tail -n 5 $$log; echo "reset_x_bad FAIL: reset_x failed other than on mod_i_loop (see $$log)"; exit 1; \
+	fi
+
+# the reset sequencer from every power-up state of its state, count, divider and synchronizer
+reset_start:
+	@tests/reset_start/run.sh rtl $(CHECKS_DIR)/reset_start
+
+# the same check must reject the sequencer whose clear ends only at a count of 3, so that a power-up
+# count above 3 wraps
+reset_start_bad:
+	@rm -rf $(CHECKS_DIR)/reset_start_bad
+	@mkdir -p $(CHECKS_DIR)/reset_start_bad
+	@cp -r rtl $(CHECKS_DIR)/reset_start_bad/
+	@patch -s -p1 -d $(CHECKS_DIR)/reset_start_bad < tests/cases/reset_start_clear_wrap.patch || \
+	  { echo "reset_start_bad FAIL: tests/cases/reset_start_clear_wrap.patch does not apply"; exit 1; }
+	@log=$(CHECKS_DIR)/reset_start_bad/run.log; \
+	if tests/reset_start/run.sh $(CHECKS_DIR)/reset_start_bad/rtl $(CHECKS_DIR)/reset_start_bad > $$log 2>&1; then \
+	  echo "reset_start_bad FAIL: reset_start passed a clear that wraps from a power-up count"; exit 1; \
+	elif grep -q "^start state 1 count 4 .*: release edge R is 25 edges after the rise" $$log && \
+	     ! grep -q "^start state [023] " $$log && grep -q "^reset_start FAIL" $$log; then \
+	  grep "^reset_start:" $$log; \
+	  echo "reset_start_bad PASS: reset_start found the late release from a clear that starts above 3"; \
+	else \
+	  tail -n 5 $$log; echo "reset_start_bad FAIL: reset_start failed other than on the clear's count (see $$log)"; exit 1; \
 	fi
 
 # SLVT share and utilization of the database
