@@ -425,6 +425,13 @@ count returns to 0, and each of them falls at R in its own clock. The
 divider, clk_d2, clk_d4 and dfe_clk otherwise keep running through the
 reset, so the DFE and the gain controller see edges throughout.
 
+At power-up the sequencer, the divider and the synchronizer can start in any
+state. A clear that starts with its count at 3 or above ends after that
+cycle, so that from any start the hold begins within 6 clk_fs edges of the
+synchronized ``rst_fs_n`` low. With ``rst_fs_n`` held low from power-up for
+at least 40 clk_fs cycles, the first R then obeys the same bounds as every
+later one, with power-up taken as the fall.
+
 A sample reset alone does the following:
 
 - The dither outputs are 0, the LFSRs return to their reset values, and
@@ -798,6 +805,15 @@ The first full pass to GDS called for no RTL change: every timing, clock
 and layout miss it found was closed or is open in the flow. After the
 freeze an RTL change needs a reason from a report, a review or a failing
 test, and its commit must give it.
+
+One change has been made since: commit 2851b70 ends the reset sequencer's
+clear at a count of 3 or above rather than at 3 alone (see `Resets`_). The
+gate-level simulation of the final netlist of run G10 started from a random
+power-up state in the clear with its count at 5, which wrapped through 32
+cycles, so that the first R came 8 edges after the rise of ``rst_fs_n``.
+The own check ``reset_start`` now runs the sequencer from every power-up
+state. The change alters no behaviour that starts from the clear's own
+entry, where the count is 0.
 
 The outline follows from the frozen netlist by the rule of `Floorplan`_:
 standard cells 6,978 um2 after the scan swap, taps 172 um2 and macros
