@@ -42,6 +42,71 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
+# the clock mux that a register clock pin hangs below, through buffers and clock gates, or the port
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match u_clock_reset.u_mux_*.u_cell $name]} {
+      return $name
+    }
+    set input ""
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal] && [[$other getMTerm] getName] in {A CLK}} {
+        set input $other
+      }
+    }
+    if {$input eq ""} {
+      return $name
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# clock pins of the registers that take data from a register below another root, where either lies
+# below the given root
+proc tree_crossing_pins {root} {
+  set ::net_sources [dict create]
+  set roots [dict create]
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock [$inst findITerm CLK]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    dict set roots [string map {\\ {}} [$inst getName]] [clock_root $clock]
+    lappend registers $inst
+  }
+  set pins {}
+  foreach inst $registers {
+    set name [string map {\\ {}} [$inst getName]]
+    set own [dict get $roots $name]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] in {CLK SI SE}} {
+        continue
+      }
+      foreach source [net_sources [$iterm getNet]] {
+        if {[dict exists $roots $source] && [dict get $roots $source] ne $own
+            && ($own eq $root || [dict get $roots $source] eq $root)} {
+          lappend pins $name/CLK
+        }
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 set before [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -126,6 +191,19 @@ switch $repair {
     # here), so hold is repaired with scan_en free in both modes
     set scan_value [expr {$sdc eq $func_sdc ? 0 : 1}]
     unset_case_analysis [get_ports scan_en]
+    # in shift mode the register port's paths between the clk_reg tree and the sample trees are timed as
+    # one clock, across trees that func mode never balances against each other; the last route of every
+    # net took 3.6 ps (run G10) and 8.4 ps (run G11) of hold from u_reg_port.field_wdata[10], so their
+    # capture pins take a hold uncertainty of 16 ps here, the shift SDC's 8 ps and 8 more
+    set eco_tree_hold_uncertainty 16
+    if {$sdc ne $func_sdc} {
+      set tree_pins [tree_crossing_pins u_clock_reset.u_mux_reg.u_cell]
+      puts "shift-mode capture pins across the clk_reg tree: [llength $tree_pins], hold uncertainty\
+$eco_tree_hold_uncertainty ps"
+      if {[llength $tree_pins] > 0} {
+        set_clock_uncertainty -hold $eco_tree_hold_uncertainty [get_pins $tree_pins]
+      }
+    }
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
     set_case_analysis $scan_value [get_ports scan_en]
   }
