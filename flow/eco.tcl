@@ -151,6 +151,11 @@ switch $repair {
     # the crossings judged again on extracted parasitics; new leaf nets have none until routed, and
     # their buffers sit beside their registers
     set crossing_skew_goal $eco_crossing_skew_goal
+    # the half-band hand-off judged again too: the tree stage read the clk_d2 side at 314 to 317 ps on
+    # its estimate and delayed nothing, and run G11 routed it at 257 ps against 337 on the clk_d4 side
+    # (80.7 ps at SS, over the 80 ps target); the clk_d2 root takes its delay buffers here as there
+    set handoff_buffers [delay_divided_root clk_d2 clk_d4 u_clock_reset.u_mux_d2.u_cell clk_d2_eco_root_delay {}]
+    puts "clk_d2 root delay buffers on extraction: $handoff_buffers"
     set skew_buffers [balance_crossings clk_fs_eco_skew {}]
     puts "clk_fs crossing delay buffers on extraction: $skew_buffers"
 
