@@ -4,7 +4,7 @@ Outflow-DEC Clock Table
 
 This page holds the measured insertion delay and skew of every clock of the block, at each crossing
 between clocks and against each set_max_delay bound, as written by ``make clock_table`` in run
-``G5``.
+``G12``.
 
 Latency is counted from the clock port to a register clock pin, midway between early and late
 arrival, and skew is the spread of the latencies in a row. A crossing row holds the registers of
@@ -29,177 +29,177 @@ The SS figures are taken at 0.63 V and 100 C from ``6_final.odb``, with parasiti
      - Verdict
    * - clk_fs
      - 3497
-     - 259.6
-     - 314.4
-     - 287.5
-     - 54.8
+     - 261.8
+     - 332.6
+     - 294.1
+     - 70.9
      - latency 350, skew 80
      - ok
    * - clk_d2
      - 547
-     - 290.4
-     - 298.5
-     - 294.2
-     - 8.1
+     - 297.7
+     - 303.8
+     - 301.0
+     - 6.1
      - latency 420, working 390, skew 80
      - ok
    * - clk_d4
-     - 1704
-     - 305.7
-     - 358.9
-     - 337.2
-     - 53.3
+     - 1714
+     - 306.3
+     - 374.0
+     - 337.6
+     - 67.7
      - latency 420, working 390, skew 80
      - ok
    * - clk_reg
      - 93
-     - 168.6
-     - 220.3
-     - 194.1
-     - 51.6
+     - 169.6
+     - 233.1
+     - 196.3
+     - 63.5
      - skew 80
      - ok
    * - dfe_clk port
      - 1
-     - 316.7
-     - 316.7
-     - 316.7
+     - 334.6
+     - 334.6
+     - 334.6
      - -
      - latency 420, working 390
      - ok
    * - dfe_clk/clk_d4
      - 38
-     - 316.7
-     - 340.1
-     - 333.9
-     - 23.4
+     - 333.7
+     - 336.1
+     - 334.9
+     - 2.4
      - skew 80
      - ok
    * - clk_d4 side
      - 37
-     - 332.1
-     - 340.1
-     - 334.3
-     - 8.0
+     - 333.7
+     - 336.1
+     - 334.9
+     - 2.4
      - -
      - -
    * - clk_fs/clk_d2
      - 138
-     - 272.6
-     - 304.1
-     - 286.1
-     - 31.5
+     - 276.6
+     - 313.1
+     - 292.9
+     - 36.5
      - skew 80, lead 60
-     - ok (lead 22.3)
+     - ok (lead 24.9)
    * - clk_fs side
      - 69
-     - 272.6
-     - 304.1
-     - 277.3
-     - 31.5
+     - 276.6
+     - 313.1
+     - 284.3
+     - 36.5
      - -
      - -
    * - clk_d2 side
      - 69
-     - 291.2
-     - 297.7
-     - 294.9
-     - 6.5
+     - 299.5
+     - 303.8
+     - 301.5
+     - 4.3
      - -
      - -
    * - clk_fs/clk_d4
      - 1160
-     - 290.6
-     - 357.9
-     - 313.6
-     - 67.2
+     - 312.9
+     - 374.0
+     - 325.4
+     - 61.1
      - skew 80, lead 60
-     - ok (lead 46.2)
+     - ok (lead 25.5)
    * - clk_fs side
      - 773
-     - 290.6
-     - 314.4
-     - 302.0
-     - 23.7
+     - 312.9
+     - 332.6
+     - 319.0
+     - 19.8
      - -
      - -
    * - clk_d4 side
      - 387
-     - 305.7
-     - 357.9
-     - 336.8
-     - 52.2
+     - 319.8
+     - 374.0
+     - 338.3
+     - 54.2
      - -
      - -
    * - clk_d2/clk_d4
      - 144
-     - 290.4
-     - 340.9
-     - 314.3
-     - 50.5
+     - 298.7
+     - 337.5
+     - 317.6
+     - 38.8
      - skew 80
      - ok
    * - clk_d2 side
      - 72
-     - 290.4
-     - 296.6
-     - 293.7
-     - 6.2
+     - 298.7
+     - 301.5
+     - 300.3
+     - 2.8
      - -
      - -
    * - clk_d4 side
      - 72
-     - 329.2
-     - 340.9
-     - 335.0
-     - 11.7
+     - 332.5
+     - 337.5
+     - 334.8
+     - 4.9
      - -
      - -
    * - clk_d4 to clk_reg data
      - 32
-     - 144.9
-     - 184.3
-     - 158.8
+     - 139.2
+     - 180.4
+     - 156.8
      - -
      - bound 3616.9
      - ok
    * - clk_d4 to clk_reg synchronizer
      - 2
-     - 157.1
-     - 161.0
-     - 159.1
+     - 152.6
+     - 153.8
+     - 153.2
      - -
      - bound 3616.9
      - ok
    * - clk_reg to clk_d4 data
      - 45
-     - 178.6
-     - 288.6
-     - 221.7
+     - 186.9
+     - 363.4
+     - 260.5
      - -
      - bound 3616.9
      - ok
    * - clk_reg to clk_d4 synchronizer
      - 1
-     - 264.8
-     - 264.8
-     - 264.8
+     - 267.7
+     - 267.7
+     - 267.7
      - -
      - bound 3616.9
      - ok
    * - rst_fs_n to clk_fs synchronizer
      - 1
-     - 58.4
-     - 58.4
-     - 58.4
+     - 72.8
+     - 72.8
+     - 72.8
      - -
      - bound 3616.9
      - ok
    * - rst_reg_n to clk_reg synchronizer
      - 1
-     - 62.6
-     - 62.6
-     - 62.6
+     - 66.5
+     - 66.5
+     - 66.5
      - -
      - bound 3616.9
      - ok
@@ -222,177 +222,177 @@ The FF figures are taken at 0.77 V and 0 C from ``6_final.odb``, with parasitics
      - Verdict
    * - clk_fs
      - 3497
-     - 169.1
-     - 200.8
-     - 183.9
-     - 31.7
+     - 167.4
+     - 210.4
+     - 188.3
+     - 43.0
      - latency 350, skew 80
      - ok
    * - clk_d2
      - 547
-     - 181.5
-     - 187.8
-     - 184.4
-     - 6.3
+     - 186.7
+     - 190.8
+     - 188.6
+     - 4.1
      - latency 420, working 390, skew 80
      - ok
    * - clk_d4
-     - 1704
-     - 193.4
-     - 234.4
-     - 219.3
-     - 41.0
+     - 1714
+     - 194.4
+     - 243.2
+     - 219.9
+     - 48.9
      - latency 420, working 390, skew 80
      - ok
    * - clk_reg
      - 93
-     - 98.1
-     - 127.2
-     - 112.7
-     - 29.1
+     - 99.0
+     - 137.2
+     - 114.7
+     - 38.2
      - skew 80
      - ok
    * - dfe_clk port
      - 1
-     - 191.5
-     - 191.5
-     - 191.5
+     - 203.5
+     - 203.5
+     - 203.5
      - -
      - latency 420, working 390
      - ok
    * - dfe_clk/clk_d4
      - 38
-     - 191.5
-     - 225.2
-     - 219.2
-     - 33.6
+     - 203.5
+     - 222.0
+     - 220.5
+     - 18.5
      - skew 80
      - ok
    * - clk_d4 side
      - 37
-     - 218.3
-     - 225.2
-     - 219.9
-     - 6.8
+     - 219.8
+     - 222.0
+     - 221.0
+     - 2.3
      - -
      - -
    * - clk_fs/clk_d2
      - 138
-     - 174.5
-     - 193.6
-     - 181.5
-     - 19.1
+     - 178.9
+     - 200.8
+     - 186.2
+     - 22.0
      - skew 80, lead 60
-     - ok (lead 10.3)
+     - ok (lead 10.2)
    * - clk_fs side
      - 69
-     - 174.5
-     - 193.6
-     - 178.3
-     - 19.1
+     - 178.9
+     - 200.8
+     - 183.2
+     - 22.0
      - -
      - -
    * - clk_d2 side
      - 69
-     - 182.1
-     - 186.7
-     - 184.8
-     - 4.6
+     - 187.7
+     - 190.8
+     - 189.1
+     - 3.1
      - -
      - -
    * - clk_fs/clk_d4
      - 1160
-     - 184.4
-     - 234.4
-     - 199.8
-     - 50.0
+     - 197.1
+     - 243.2
+     - 207.3
+     - 46.2
      - skew 80, lead 60
-     - ok (lead 31.5)
+     - ok (lead 21.1)
    * - clk_fs side
      - 773
-     - 184.4
-     - 200.8
-     - 191.7
-     - 16.4
+     - 197.1
+     - 210.4
+     - 201.9
+     - 13.3
      - -
      - -
    * - clk_d4 side
      - 387
-     - 200.6
-     - 234.4
-     - 215.9
-     - 33.8
+     - 203.3
+     - 243.2
+     - 218.2
+     - 39.9
      - -
      - -
    * - clk_d2/clk_d4
      - 144
-     - 181.5
-     - 225.9
-     - 202.4
-     - 44.4
+     - 186.7
+     - 223.5
+     - 204.5
+     - 36.7
      - skew 80
      - ok
    * - clk_d2 side
      - 72
-     - 181.5
-     - 186.0
-     - 184.0
-     - 4.5
+     - 186.7
+     - 189.2
+     - 188.1
+     - 2.4
      - -
      - -
    * - clk_d4 side
      - 72
-     - 217.2
-     - 225.9
-     - 220.8
-     - 8.6
+     - 219.3
+     - 223.5
+     - 221.0
+     - 4.2
      - -
      - -
    * - clk_d4 to clk_reg data
      - 32
-     - 74.1
-     - 89.3
-     - 80.9
+     - 72.0
+     - 90.4
+     - 80.5
      - -
      - bound 3616.9
      - ok
    * - clk_d4 to clk_reg synchronizer
      - 2
-     - 78.2
-     - 80.6
-     - 79.4
+     - 73.6
+     - 74.9
+     - 74.3
      - -
      - bound 3616.9
      - ok
    * - clk_reg to clk_d4 data
      - 45
-     - 87.1
-     - 136.9
-     - 107.3
+     - 92.1
+     - 180.3
+     - 125.1
      - -
      - bound 3616.9
      - ok
    * - clk_reg to clk_d4 synchronizer
      - 1
-     - 130.0
-     - 130.0
-     - 130.0
+     - 131.2
+     - 131.2
+     - 131.2
      - -
      - bound 3616.9
      - ok
    * - rst_fs_n to clk_fs synchronizer
      - 1
-     - 28.3
-     - 28.3
-     - 28.3
+     - 36.8
+     - 36.8
+     - 36.8
      - -
      - bound 3616.9
      - ok
    * - rst_reg_n to clk_reg synchronizer
      - 1
-     - 31.5
-     - 31.5
-     - 31.5
+     - 32.8
+     - 32.8
+     - 32.8
      - -
      - bound 3616.9
      - ok

@@ -785,11 +785,13 @@ cells and 2,062 hold buffers) and 5,892 taps, or 57,853 instances with the
 macros. LAGS is 24, the lowest accepted value, which comes nearest 50,000.
 The planned size is about 52,000 standard cells with the function kept.
 With 24 lags each bank holds 3 lags, in slots 0 to 2. The flow of release
-1.1 synthesizes 49,543 cells, two clock gates fewer than release 1.0, and
-its routed block of run G10 has 54,283 standard cells (52,104 in run G5).
-Its legalized placement is about 5% longer than G5's, and its repair
-placed 44 clk_fs crossing buffers where G5 placed none. The difference
-has not been broken down further.
+1.1 synthesizes 49,542 cells (49,543 before the sequencer change of
+commit 2851b70), two clock gates fewer than release 1.0, and its routed
+block of run G12 has 54,544 standard cells (52,104 in run G5). Its
+legalized placement is about 5% longer than G5's, and its repair on the
+routed database placed 158 clk_fs crossing buffers and 2 clk_d2 root
+buffers where G5 placed none. The difference has not been broken down
+further.
 
 The planned cell counts per unit stand as estimates in the table of
 `Units and pipeline`_. The measured ones at LAGS 24 are lag_array about 5,200,

@@ -77,3 +77,106 @@ routed database:
 - the setup session judges the half-band hand-off again on extraction
   and delays the clk_d2 root there, by the procedure of the tree stage
   (4be274a).
+
+Run G12
+-------
+
+G12 resumed at ``5_3_eco_setup`` at 18:20 and ended at 20:11 with
+SIGNOFF PASS, its own checks and its clock table passing (``make signoff``
+returned 0):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 176 s
+   PASS  gatesim      16 of 16 items passed, 340 s
+   SIGNOFF PASS outflow_dec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks passed with their bad inputs rejected: scan shift through
+16 chains (5,837 flops), the four-state reset, the power-up reset
+(6,144 starts), the SLVT share (1.43% of 54,544 cells, utilization
+56.20%), the register clock check of both modes (5,855 clock pins each)
+and the clock table, which also rejected its targets scaled by 0.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - G5
+     - G10
+     - G11
+     - G12
+   * - setup, func, SS / TT / FF (ps)
+     - +63.1 / +263.4 / +323.3
+     - +80.5 / +282.6 / +342.3
+     - +78.9 / +299.3 / +346.6
+     - +78.6 / +298.6 / +346.4
+   * - hold, func, SS / TT / FF (ps)
+     - +20.0 / +9.0 / +0.027
+     - +20.0 / +15.5 / +10.0
+     - +24.0 / +14.9 / +9.1
+     - +26.6 / +16.6 / +9.7
+   * - hold, shift, SS / FF (ps)
+     - +20.0 / +0.027
+     - +20.0 / +4.4
+     - +15.0 / -0.4
+     - +25.8 / +10.0
+   * - wire length (um), power at SS (mW)
+     - 368,771, 48.54
+     - 384,983, 48.45
+     - 385,397, 48.59
+     - 386,222, 48.59
+   * - standard cells
+     - 52,104
+     - 54,283
+     - 54,512
+     - 54,544
+   * - skew at SS: clk_fs, clk_d4 (ps)
+     - 54.8, 53.3
+     - 65.1, 76.9
+     - 69.4, 68.6
+     - 70.9, 67.7
+   * - crossings at SS: clk_fs/clk_d4, clk_d2/clk_d4 (ps)
+     - 67.2, 50.5
+     - 75.0, 60.7
+     - 63.3, 80.7
+     - 61.1, 38.8
+
+Every clock target is met at SS and FF. The clk_fs/clk_d4 crossing keeps
+18.9 ps of room at SS (12.8 ps in G5), and 33.8 ps at FF. The domain skews
+keep 9.1 ps (clk_fs) and 12.3 ps (clk_d4) at SS. The worst hold of each
+mode at FF sits at the 10 ps of the swap stage, above the repair's 8 ps
+margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session of G12
+     - Nets created
+     - Nets changed
+   * - ``5_3_eco_setup`` (2 clk_d2 root buffers, 158 clk_fs crossing buffers)
+     - 160
+     - 506
+   * - ``5_4_eco_hold``
+     - 295
+     - 509
+   * - ``5_4_eco_shift`` (80 pins at 16 ps)
+     - 213
+     - 515
+   * - ``5_5_eco`` (slew, detailed route)
+     - 0
+     - 0
+
+No session left a net without guides. The last session found 4 pins over
+the slew limit on the global route and upsized 1 driver, and sign-off's
+electrical check passed.
+
+The layout picture of G12 is ``runs/g12_final.png``.
+
+Open
+----
+
+- the shift session's hold uncertainty covers only the crossings with the
+  clk_reg tree; the other crossings between trees are timed in func mode
+  as well and were not seen to lose margin in the last route;
+- the slew session estimates nets from guides that miss some pins
+  (EST-0026), so a detour on such a net is judged on a partial route.

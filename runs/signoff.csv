@@ -3,17 +3,17 @@ outflow_dec,bench_cycles,37828
 outflow_dec,bench_output_rate_pct,100
 outflow_dec,bench_stimulus_end_ns,16728.1
 outflow_dec,bench_stimulus_start_ns,12966.5
-outflow_dec,cell_area_um2,7483.2
+outflow_dec,cell_area_um2,7682.04
 outflow_dec,core_area_um2,21887.7
 outflow_dec,die_area_um2,22549.2
 outflow_dec,excepted_endpoints,552
 outflow_dec,exceptions,22
-outflow_dec,hold_slack_ns,2.7e-05
+outflow_dec,hold_slack_ns,0.00968
 outflow_dec,max_delays_ns,3.6169
 outflow_dec,multicycles,7
 outflow_dec,period_ns,0.904225
-outflow_dec,power_mw,48.5422
-outflow_dec,setup_slack_ns,0.063114
-outflow_dec,synth_cells,49546
+outflow_dec,power_mw,48.5948
+outflow_dec,setup_slack_ns,0.078628
+outflow_dec,synth_cells,49542
 outflow_dec,timed_endpoints,26636
-outflow_dec,wire_length_um,368771
+outflow_dec,wire_length_um,386222
