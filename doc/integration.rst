@@ -799,10 +799,12 @@ The measured outcome of each is in `Measured figures`_.
 Measured figures
 ================
 
-Run G5 is a ``make signoff`` from an empty build folder on commit dc2e0a3,
-recorded in Run G5: half-band hand-off balanced in the tree stage.
-Sign-off ended in SIGNOFF PASS, and the project's own checks and clock
-table met every target.
+Run G12 is a ``make signoff`` on commit 4be274a (release 1.1) whose build
+resumed from the stages of run G11, a ``make signoff`` from an empty build
+folder on commit 2851b70, at the repair on the routed database; both are
+recorded in Runs G11 and G12: the release 1.1 flow to sign-off. Sign-off
+ended in SIGNOFF PASS, and the project's own checks and clock table met
+every target.
 
 .. list-table::
    :header-rows: 1
@@ -812,50 +814,51 @@ table met every target.
      - Value
      - Run
    * - setup, func
-     - +63.1 ps at SS, +263.4 ps at TT, +323.3 ps at FF
-     - G5 sign-off
+     - +78.6 ps at SS, +298.6 ps at TT, +346.4 ps at FF
+     - G12 sign-off
    * - hold, func
-     - +20.0 ps at SS, +9.0 ps at TT, +0.027 ps at FF
-     - G5 sign-off
+     - +26.6 ps at SS, +16.6 ps at TT, +9.7 ps at FF
+     - G12 sign-off
    * - setup, shift
-     - +3554.3 ps
-     - G5 sign-off
+     - +3544.1 ps
+     - G12 sign-off
    * - hold, shift
-     - +20.0, +9.0 and +0.027 ps at SS, TT and FF
-     - G5 sign-off
+     - +25.8, +16.6 and +10.0 ps at SS, TT and FF
+     - G12 sign-off
    * - slew
-     - met, worst 0.296 ns against 0.32 ns at SS, clock slew 42.5 ps
-     - G5 sign-off
+     - met at SS, TT and FF
+     - G12 sign-off
    * - insertion delay and skew
-     - Outflow-DEC Clock Table (every target met; clk_d2/clk_d4 crossing
-       50.5 ps at SS)
-     - G5
+     - Outflow-DEC Clock Table (every target met; clk_fs/clk_d4 crossing
+       61.1 ps at SS)
+     - G12
    * - power, bench workload
-     - 48.5 mW at SS (about 77 mA per rail), an estimate since it includes
+     - 48.6 mW at SS (about 77 mA per rail), an estimate since it includes
        the macros' stated power (36.0 mW)
-     - G5 sign-off
+     - G12 sign-off
    * - static IR drop, worst rail
-     - 1.13% (7.11 mV) on VSS, 1.09% on VDD
-     - G5 sign-off
+     - 1.13% (7.12 mV)
+     - G12 sign-off
    * - share of the drop left to the chip
      - 2.5% less 1.13%, or 1.37% (8.6 mV)
-     - from G5
+     - from G12
    * - DRC
-     - no marker in judged rules; 19,403 markers in rules that stock
+     - no marker in judged rules; 19,855 markers in rules that stock
        blocks break, not judged
-     - G5 sign-off
+     - G12 sign-off
    * - LVS
      - clean (metal and vias traced to the cells' pins, no devices)
-     - G5 sign-off
+     - G12 sign-off
    * - routing
      - no router violation, no open or short
-     - G5 sign-off
+     - G12 sign-off
    * - instances
-     - 52,104 standard cells, 5,892 taps, 18 macros
-     - G5
+     - 54,544 standard cells, 5,892 taps, 18 macros
+     - G12
    * - scan chain lengths
      - table in `Scan`_
      - G3
    * - Liberty against the block
-     - 50 figures over 5 ps at SS and 36 at FF, 12 missing at each
-     - G5 (V1 alike)
+     - 18,624 figures per corner at SS and FF, none over 5 ps, optimistic
+       or missing; worst 4.13 ps
+     - V3 (views of G12)

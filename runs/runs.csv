@@ -22,3 +22,4 @@ V2,a86464b,"Liberty views and comparison on G10",24,,,187.218 x 116.910,,,,,,,,"
 G11,2851b70,"clean build, full sign-off",24,54512,56.19,187.218 x 116.910,78.9,0,9.1,3546.2,-0.4,0,"routing, deck and LVS clean","SIGNOFF FAIL on shift hold at FF (-0.375 ps, u_reg_port field_wdata[10]); gatesim passed after the sequencer fix; clock table missed clk_d2/clk_d4 at SS (80.7 ps), clk_fs/clk_d4 63.3 ps"
 G12,4be274a,"repair to sign-off on a copy of G11's build",24,54544,56.20,187.218 x 116.910,78.6,0,9.7,3544.1,10.0,0,"routing, deck and LVS clean","SIGNOFF PASS, 28 passed; own checks and clock table met (clk_fs/clk_d4 61.1 ps, clk_d2/clk_d4 38.8 ps at SS); release 1.1"
 V3,4be274a,"Liberty views and comparison on G12",24,,,187.218 x 116.910,,,,,,,,"port views: 18,624 figures per corner, 0 over 5 ps, 0 optimistic, 0 missing at SS and FF, worst 4.13 ps; bad input rejected at 1.05 and 0.99"
+R1,3d766a0,"signoff --release on G12",24,54544,56.20,187.218 x 116.910,78.6,0,9.7,3544.1,10.0,0,"routing, deck and LVS clean","SIGNOFF PASS, 29 passed with record; release 1.2"

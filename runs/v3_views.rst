@@ -21,8 +21,7 @@ The largest difference from the block's own timing is 4.13 ps at SS and
 3.99 ps at FF, both on the late clock-to-output of ``mod_i_loop[43]``;
 the least pessimism is -0.03 ps (``mod_i_loop[43]``, early, at FF).
 Against the views of release 1.0 on G5's database (50 figures over 5 ps
-at SS and 36 at FF, 12 missing at each, the figures of issue 15's text
-and of run V1), no figure is now over the bound, optimistic or missing.
+at SS and 36 at FF, 12 missing at each, run V1), no figure is now over the bound, optimistic or missing.
 
 With this run the ``liberty_compare`` row is taken out of
 ``signoff/pending``. The weaknesses of run V2 stand: pin capacitances and

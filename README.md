@@ -10,78 +10,78 @@ writes post-filter taps and loop codes for 16 tuning states. The block is
 implemented flat on ASAP7 as `outflow_dec`, with 16 fakeregfile_64x64 and
 2 fakeram7_256x32 macros.
 
-![Routed block, run G5: lag arrays red, capture orange, post-filters yellow, decimators green and blue, banks magenta beside the grey macros, retune teal, clock buffers black](runs/g5_final.png)
+![Routed block, run G12: lag arrays red, capture orange, post-filters yellow, decimators green and blue, banks magenta beside the grey macros, retune teal, clock buffers black](runs/g12_final.png)
 
 ## Targets and results
 
-Figures are from run G5, a `make signoff` from an empty build folder in a
-clean clone of commit dc2e0a3, at the SS corner with 5% OCV unless a row
-says otherwise. Sign-off ended in SIGNOFF PASS, and the project's own
-checks and clock table met every target.
+Figures are from run G12 of release 1.1, a `make signoff` in a clean clone
+of commit 4be274a whose build resumed from run G11's stages (a `make
+signoff` from an empty build folder on commit 2851b70) at the repair on the
+routed database, at the SS corner with 5% OCV unless a row says otherwise.
+Sign-off ended in SIGNOFF PASS, and the project's own checks and clock
+table met every target.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup, func, SS, TT and FF | met at each clock's period | clk_fs +63.1 ps at SS, +263.4 ps at TT, +323.3 ps at FF; clk_d2, clk_d4, dfe_clk and clk_reg over 590 ps at SS | G5 sign-off |
-| hold, func and shift, SS, TT and FF | met | +20.0 ps at SS, +9.0 ps at TT, +0.027 ps at FF (a scan input of `u_retune`), in both modes | G5 sign-off |
-| setup, shift (10 ns) | met | +3554.3 ps | G5 sign-off |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits | met, worst slew 0.296 ns against 0.32 ns, clock slew 42.5 ps against 60 ps | G5 sign-off |
-| insertion delay | clk_fs 350 ps, divided 420 ps | clk_fs 314.4, clk_d2 298.5, clk_d4 358.9, dfe_clk port 316.7 ps at SS; 200.8, 187.8, 234.4 and 191.5 ps at FF | G5 clock table |
-| skew in each domain | 80 ps | clk_fs 54.8, clk_d2 8.1, clk_d4 53.3, clk_reg 51.6 ps at SS | G5 clock table |
-| skew at crossings | 80 ps | clk_fs/clk_d2 31.5, clk_fs/clk_d4 67.2, clk_d2/clk_d4 50.5 ps at SS; 19.1, 50.0 and 44.4 ps at FF | G5 clock table |
-| utilization (cells, taps, macros over core) | 53% at floorplan | 52.58% after placement repair (CI build); 55.29% after routing | CI; G5 |
-| width to height, outline | 1.6:1; die area at most 22,550 um2 | 187.218 x 116.910 um core, 1.601; die 189.378 x 119.070 um, 22,549.2 um2 | G5 sign-off |
-| instances | about 50,000 | 52,104 standard cells, 5,892 taps, 18 macros | G5 |
-| SLVT share | 25% of cells at most | 746 cells (1.43%) | G5 |
-| routing layers | M1 to M7 | signal nets on M2 to M7, clock nets on M5 and M6, supplies to M7 | G5 |
-| DRC and LVS | clean | clean (router 0; the deck's markers, 19,403, lie in rules that stock blocks break and are not judged) | G5 sign-off |
-| static IR drop | 2.5% per rail | 1.13% (7.11 mV) on VSS, 1.09% on VDD, fed at 126 points on the M7 straps | G5 sign-off |
-| power (bench workload) | none | 48.5 mW at SS, 36.0 mW of it the macros' stated power | G5 sign-off |
-| output rate (bench workload) | 100% | 100 | G5 sign-off |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches | G5 sign-off |
+| setup, func, SS, TT and FF | met at each clock's period | clk_fs +78.6 ps at SS, +298.6 ps at TT, +346.4 ps at FF | G12 sign-off |
+| hold, func, SS, TT and FF | met | +26.6 ps at SS, +16.6 ps at TT, +9.7 ps at FF | G12 sign-off |
+| hold, shift, SS, TT and FF | met | +25.8 ps at SS, +16.6 ps at TT, +10.0 ps at FF | G12 sign-off |
+| setup, shift (10 ns) | met | +3544.1 ps | G12 sign-off |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | met (13 of 13 items); clock slew figure 21.9 ps | G12 sign-off |
+| insertion delay | clk_fs 350 ps, divided 420 ps | clk_fs 332.6, clk_d2 303.8, clk_d4 374.0 ps at SS | G12 clock table |
+| skew in each domain | 80 ps | clk_fs 70.9, clk_d2 6.1, clk_d4 67.7, clk_reg 63.5 ps at SS | G12 clock table |
+| skew at crossings | 80 ps | clk_fs/clk_d2 36.5, clk_fs/clk_d4 61.1, clk_d2/clk_d4 38.8 ps at SS; clk_fs/clk_d4 46.2 and clk_d2/clk_d4 36.7 ps at FF | G12 clock table |
+| utilization (cells, taps, macros over core) | 53% at floorplan | 56.20% after routing | G12 |
+| width to height, outline | 1.6:1; die area at most 22,550 um2 | 187.218 x 116.910 um core, 1.601; die 189.378 x 119.070 um, 22,549.2 um2 | G12 sign-off |
+| instances | about 50,000 | 54,544 standard cells (49,542 synthesized), 5,892 taps, 18 macros | G12 |
+| SLVT share | 25% of cells at most | 1.43% of cells | G12 |
+| routing layers | M1 to M7 | signal nets on M2 to M7, clock nets on M5 and M6, supplies to M7 | G12 |
+| DRC and LVS | clean | clean (router 0; the deck's markers, 19,855, lie in rules that stock blocks break and are not judged) | G12 sign-off |
+| static IR drop | 2.5% per rail | 1.13% (7.12 mV), fed at 126 points on the M7 straps | G12 sign-off |
+| power (bench workload) | none | 48.6 mW at SS, 36.0 mW of it the macros' stated power | G12 sign-off |
+| output rate (bench workload) | 100% | 100 | G12 sign-off |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches | G12 sign-off |
+| Liberty views against the block | within 5 ps, none optimistic | 18,624 figures per corner at SS and FF, worst 4.13 ps, none optimistic or missing | V3 |
 
 ## Status
 
-Release 1.0 is the signed-off release of the block. The RTL is frozen
-(see the specification, RTL freeze). Run G5 (commit dc2e0a3) ended in
-SIGNOFF PASS from an empty build folder, with the own scan shift, reset,
-threshold and clock table checks passing, and the table above gives its
-figures.
+Release 1.1 is signed off: run G12 (commit 4be274a) ended in SIGNOFF PASS
+with the own checks and the clock table passing, and the table above
+gives its figures. Release 1.0 (run G5, commit dc2e0a3) was the release
+before it. The 1.1 flow takes out clock gates whose enable abc tied high
+and stops on a register clock pin without its active edge or an
+unconstrained endpoint; placement seeds each cell by a checksum of its
+name (run P2 placed three netlists within 0.4% of each other); each
+session of the repair on the routed database routes its own nets
+globally, judges the crossings and the half-band hand-off again on
+extraction, and gives the register port's shift-mode crossings 8 ps more
+hold uncertainty; and a last session judges slew on the global route
+before the detailed route. The RTL has changed once since freeze: the
+reset sequencer's clear ends at a count of 3 or above (commit 2851b70),
+since the gate-level simulation of runs G8 to G10 started it from a
+power-up count of 5, which wrapped (see the specification, RTL freeze).
 
-The flow on main is that of release 1.1, which is not signed off. Its
-synthesis takes out clock gates whose enable abc tied high, the flow stops
-after placement on a register clock pin without its active edge or an
-unconstrained endpoint, placement seeds each cell by a checksum of its
-name and keeps no buffer of its timing-driven steps, and each session of
-the repair on the routed database routes its own nets globally, with a
-last session that judges slew at SS on the global route before the
-detailed route. Run P2 placed three netlists with this flow and found
-their wire lengths within 0.4% of each other. Run G10, a `make signoff`
-from an empty build folder on commit d9967d4, gave setup +80.5 ps at SS,
-hold +10.0 ps at FF in func mode and no net open after any repair
-session, but sign-off failed on the gate-level simulation of the final
-netlist. The Liberty views are now written from the block's own port
-timing, late and early per corner, and `make liberty_compare` passed on
-the final databases of runs G8 and G10 at SS and FF (run V2, worst
-3.45 ps, none optimistic). With `signoff/pending` not empty, the release run of
-sign-off was not made.
+Release 1.2 adds the Liberty views written from the block's own port
+timing, late and early per corner, with `dfe_clk` a forwarded clock.
+`make liberty_compare` passed on G12's database at SS and FF (run V3), and
+`signoff/pending` is empty. The release run of sign-off
+(`signoff run signoff/outflow_dec.toml --release`, run R1) on G12's final
+database ended in SIGNOFF PASS with 29 checks passed, the record among
+them, so release 1.2 is signed off with the figures of G12.
 
 Open:
 
-- the gate-level simulation of the final netlist of the 1.1 flow
-  (`gatesim` in `signoff/pending`). Every bench test finds the release
-  edge of the sample domains one clk_d4 period late (runs G8 to G10),
-  while the synthesized netlist passes and both equivalence checks pass;
-- the Liberty comparison (`liberty_compare` in `signoff/pending`), which
-  passes on the databases of G8 and G10 but has not been run on a
-  signed-off one;
-- the clk_fs/clk_d4 crossing at SS, 75.0 ps in G10 against 67.2 ps in G5
-  (target 80 ps);
-- shift-mode hold at FF of +4.4 ps in G10 on a `u_reg_port` path, below
-  the repair's 8 ps margin, because the last detailed route of every net
-  takes about 3 ps from hold buffers placed before it (run G8);
+- the shift-mode hold session raises the uncertainty only on the register
+  port's crossings with the clk_reg tree; the last route of every net took
+  up to 8.5 ps of hold from such a path (run G11), and other paths between
+  trees have not been seen to lose that much;
 - the slew session estimates nets from guides that miss some pins
-  (EST-0026 on about 1,000 pins), so a detour on such a net is judged on
-  a partial route.
+  (EST-0026), so a detour on such a net is judged on a partial route;
+- the Liberty comparison does not judge pin capacitances, and no TT or
+  shift-mode view is written; the views rest on typical-only SRAM models
+  and are estimates;
+- G12 resumed from G11's stages; no `make signoff` of 4be274a from an
+  empty build folder has been run.
 
 Known notes of a passing run: `signoff run --early` notes that the
 multicycle paths of the snapshot bus (`constraints/func.sdc`, clk_fs to
@@ -140,9 +140,10 @@ limits).
 | `make clean` | removes `build/outflow_dec` and `build/signoff` |
 
 From an empty build folder, on a machine of 15 processors (AMD EPYC,
-2.45 GHz) and 47 GB, `make views` took about 100 minutes on eight
-processors and `make signoff` about 110 in run G5, of which detailed route and the
-repair's second detailed route are 35 minutes each. Detailed route peaks
+2.45 GHz) and 47 GB, `make signoff` took about 145 minutes on eight
+processors in run G11, the Liberty views (about 25 minutes) and
+sign-off's run (about 11 minutes) included; detailed route and the
+repair's second detailed route took about 35 and 40 minutes. Detailed route peaks
 at about 20 GB of memory, and the build folder ends at about 2.5 GB
 (`build/signoff` adds its own reports). The backend stages and the clock
 table run eight threads, so that their results repeat, and `BACKEND_CPUS`
