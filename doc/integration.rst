@@ -176,8 +176,8 @@ threshold-voltage implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP), is
 obstructed by one and the same rectangle, the bounding box of all shapes in
 the block. It spans the die from x 0 to 189.378 um, and in y from the lowest
 routed wire in the margin below the core up to the die edge at 119.070 um.
-Its lower edge moves with the routing of each run, and lies at y 0.133 um in
-the views of run G3. The strip of the die below it is not obstructed, so a
+Its lower edge moves with the routing of each run, and lies at y 0.091 um in
+the views of run G12 (0.133 um in run G3). The strip of the die below it is not obstructed, so a
 top that keeps its own routing off the whole outline must add a blockage
 there. The top crosses the block on M8 and M9 and reaches each signal pin
 from outside the die on the layer of that pin.
@@ -512,7 +512,7 @@ and out (see `Port budgets`_).
 The scan flops have only an inverted output, so a chain inverts its data
 once per flop. The table is taken from ``build/outflow_dec/scan_chains.tsv``,
 which the scan stitch of the flow writes, and its lengths are those of runs
-F2 to G3. The order of the flops is in ``build/outflow_dec/scan_order.txt``.
+F2 to G3 and of run G12. The order of the flops is in ``build/outflow_dec/scan_order.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -857,7 +857,7 @@ every target.
      - G12
    * - scan chain lengths
      - table in `Scan`_
-     - G3
+     - G3, G12 alike
    * - Liberty against the block
      - 18,624 figures per corner at SS and FF, none over 5 ps, optimistic
        or missing; worst 4.13 ps
