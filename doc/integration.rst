@@ -177,7 +177,7 @@ obstructed by one and the same rectangle, the bounding box of all shapes in
 the block. It spans the die from x 0 to 189.378 um, and in y from the lowest
 routed wire in the margin below the core up to the die edge at 119.070 um.
 Its lower edge moves with the routing of each run, and lies at y 0.091 um in
-the views of run G12 (0.133 um in run G3). The strip of the die below it is not obstructed, so a
+the views of run G12. The strip of the die below it is not obstructed, so a
 top that keeps its own routing off the whole outline must add a blockage
 there. The top crosses the block on M8 and M9 and reaches each signal pin
 from outside the die on the layer of that pin.
