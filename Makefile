@@ -7,6 +7,7 @@ include flow/views.mk
 include flow/clock_table.mk
 include flow/placement_compare.mk
 include tests/checks.mk
+include eco/eco.mk
 
 .PHONY: check function early signoff cases clean
 
