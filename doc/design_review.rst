@@ -151,3 +151,70 @@ factors, the 12-bit pre-accumulator and its one-cycle add, the 48-bit sum,
 the snapshot multicycle, the dump slot schedule, the retune latency, the
 address map, the macro rows against the outline, the pin counts, the clk_fs
 and dfe_clk port budgets, and static IR drop with M7 feed points 20 um apart.
+
+
+Release 1.3
+===========
+
+The plan of the tracking limit flags as a functional ECO on the routed
+database of release 1.2 was read against the requirements and the released
+design, across normal operation, limits, mode changes and the ECO's budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-R1
+     - The only route on a routed database in the released flow takes up
+       every net once any net changes, so all of about 55,700 nets would be
+       rerouted against a target of 1,200, and the clock wires would move
+       after the clock table was judged.
+     - high
+     - The ECO routes only the nets that it creates or changes, in a
+       session of its own in which every other net is held as special
+       wiring.
+     - ``nets_rerouted`` of sign-off's frozen check, and the clock table,
+       on the ECO database
+   * - ECO-R2
+     - Most clk_d4 leaves near free sites in the register port lie behind
+       clock gates. A flag below the gate of ``read_data`` sees no edge
+       while the port is idle, so a held-back step never sets it.
+     - high
+     - The new flops hang on the nearest clk_d4 leaf with no clock gate
+       between it and the clk_d4 root.
+     - equivalence, the limits run's held-back step with no register access
+       in flight, and the clock table
+   * - ECO-R3
+     - Copying the flags' fan-in cones back to registers would copy the
+       step conditions again beside the originals, about 145 cells against a
+       target of 150.
+     - medium
+     - The flag sets one edge after the step, from the write-back request
+       and a held-back mark registered at the step edge.
+     - ``cells_added`` of sign-off's frozen check
+   * - ECO-R4
+     - The frozen check fails an exception that matches no change, and a
+       cell resized in place is no change of placement.
+     - medium
+     - Only changes that the check reports are listed, each with its
+       reason.
+     - sign-off's frozen check on the ECO database
+   * - ECO-R5
+     - Four flops spread over two clk_d4 chains would make both odd in
+       length, against the released chain table.
+     - low
+     - All new flops join one clk_d4 chain, and the ECO writes its own
+       chain table.
+     - the scan shift simulation on the ECO netlist
+
+The same reading found these parts sound: the set conditions against the
+step conditions of retune, a set against a clear in one cycle, the flags'
+reset by the sample reset alone, the free STATUS bits, the read path
+through the exceptions of the register port's read data, the clk_d4
+insertion delay with the new sinks, and the unchanged ports, pins and
+outline.

@@ -304,7 +304,8 @@ does not change them.
      - bit 0 ``sat_i``, bit 1 ``sat_q`` (sticky, write 1 to clear), bit 2
        ``loaded_i``, bit 3 ``loaded_q``, bit 4 ``busy_i``, bit 5
        ``busy_q``, bits 11:8 state in force I, bits 15:12 state in force Q,
-       bit 16 ``state_valid_i``, bit 17 ``state_valid_q``
+       bit 16 ``state_valid_i``, bit 17 ``state_valid_q``, bits 23:20
+       tracking limit flags (sticky, write 1 to clear, from release 1.3)
    * - 0x003
      - INFO
      - r
@@ -374,6 +375,42 @@ leave the bit set. ``busy`` is high while a load of the stream runs, and
 sample reset starts. The state in force reads 0 after reset, while it is
 still invalid. The use of the tracking fields is defined in Outflow-DEC
 Specification, section Tracking.
+
+Release 1.3 adds four tracking limit flags to STATUS. Each one tells
+firmware that tracking has tried to step a loop code beyond the end of its
+range, so the code holds at 0 or 255 while the chosen lag stays outside its
+window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Name
+     - Set when
+   * - 20
+     - ``eld_limit_i``
+     - a tracking step of the ELD code of I is held back by the range
+   * - 21
+     - ``res_limit_i``
+     - a tracking step of the resonator code of I is held back
+   * - 22
+     - ``eld_limit_q``
+     - a tracking step of the ELD code of Q is held back
+   * - 23
+     - ``res_limit_q``
+     - a tracking step of the resonator code of Q is held back
+
+A step is held back when the code is 255 and the step is +1, or the code is
+0 and the step is -1, after polarity. Retune applies such a step like any
+other, with every condition of a step met, and writes the unchanged code
+back in the next clk_d4 cycle. The flag sets at the edge that ends that
+write-back cycle, one clk_d4 edge after the step edge. A dropped step never
+sets a flag, and neither does the step that brings a code to 0 or 255.
+
+The flags are cleared by writing 1 to their bits. A sample reset
+(``rst_fs_n``) clears them, while ``rst_reg_n`` and loads leave them as they
+are, and they read 0 after reset.
 
 
 Coefficient RAM
@@ -579,3 +616,16 @@ Requests that meet
        acknowledged. One that it has not seen is not performed.
    * - STATUS write-1 clear against a saturation in the same cycle
      - The sticky bit stays set.
+   * - STATUS write-1 clear of a limit flag against a held-back step whose
+       write-back cycle ends at the same edge
+     - The flag stays set.
+   * - STATUS read in the clk_d4 cycle that ends with a limit flag setting
+     - The read data is taken at the edge that ends the DECODING cycle of
+       the access. If that edge is the one at which the flag sets, the read
+       returns the flag clear, and the next read returns it set.
+   * - ``rst_fs_n`` against a held-back step
+     - The flags read 0 after the reset. A step in flight is lost with
+       the stream's tracking state, so no flag sets after the reset from a
+       step taken before it.
+   * - ``rst_reg_n`` against a held-back step
+     - The flag sets as without the reset, and keeps its value through it.

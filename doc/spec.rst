@@ -403,6 +403,16 @@ of a stream, and cleared when a load of the stream starts. While it is set,
 tracking cannot overwrite codes that firmware has written and not yet
 loaded.
 
+From release 1.3, a step that meets every condition but would take a code
+past 255 or below 0 is held back. Retune applies it with the code
+unchanged, writes the code back in the next cycle, and at the edge that
+ends that write-back cycle sets the code's sticky limit flag in STATUS
+(bits 23:20: ELD of I, resonator of I, ELD of Q, resonator of Q). The flag
+is set from the write-back request and a held-back mark that retune
+registers at the step edge, so that the step conditions are not repeated.
+The flags are cleared by a write of 1 or by a sample reset, and keep their
+value through ``rst_reg_n`` and through loads.
+
 
 Resets
 ======

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/eco/synth/1_synth.v"
-odb = "build/eco/7_final.odb"
-gds = "build/eco/7_final.gds"
+odb = "build/eco/layout/7_final.odb"
+gds = "build/eco/layout/7_final.gds"
 
 # the routed database of release 1.2
 [frozen]

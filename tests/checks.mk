@@ -4,6 +4,7 @@ CHECKS_DB ?= $(BUILD_DIR)/3_3_place.odb
 CHECKS_DIR ?= $(BUILD_DIR)/checks
 SCAN_CHAINS ?= $(dir $(CHECKS_DB))scan_chains.tsv
 SCAN_ORDER ?= $(dir $(CHECKS_DB))scan_order.txt
+CHECKS_RTL ?= rtl
 
 .PHONY: own_checks scan_shift scan_shift_bad reset_x reset_x_bad reset_start reset_start_bad vt_share vt_share_bad \
   registers_clocked registers_clocked_bad
@@ -38,13 +39,13 @@ scan_shift_bad: $(CHECKS_DB)
 
 # no output unknown after reset, in a four-state simulation of the RTL
 reset_x:
-	@tests/reset_x/run.sh rtl $(CHECKS_DIR)/reset_x
+	@tests/reset_x/run.sh $(CHECKS_RTL) $(CHECKS_DIR)/reset_x
 
 # the same check must reject loop-code registers without a reset
 reset_x_bad:
 	@rm -rf $(CHECKS_DIR)/reset_x_bad
-	@mkdir -p $(CHECKS_DIR)/reset_x_bad
-	@cp -r rtl $(CHECKS_DIR)/reset_x_bad/
+	@mkdir -p $(CHECKS_DIR)/reset_x_bad/rtl
+	@cp -r $(CHECKS_RTL)/. $(CHECKS_DIR)/reset_x_bad/rtl/
 	@patch -s -p1 -d $(CHECKS_DIR)/reset_x_bad < tests/cases/reset_x_loop_code.patch || \
 	  { echo "reset_x_bad FAIL: tests/cases/reset_x_loop_code.patch does not apply"; exit 1; }
 	@log=$(CHECKS_DIR)/reset_x_bad/run.log; \
@@ -58,14 +59,14 @@ reset_x_bad:
 
 # the reset sequencer from every power-up state of its state, count, divider and synchronizer
 reset_start:
-	@tests/reset_start/run.sh rtl $(CHECKS_DIR)/reset_start
+	@tests/reset_start/run.sh $(CHECKS_RTL) $(CHECKS_DIR)/reset_start
 
 # the same check must reject the sequencer whose clear ends only at a count of 3, so that a power-up
 # count above 3 wraps
 reset_start_bad:
 	@rm -rf $(CHECKS_DIR)/reset_start_bad
-	@mkdir -p $(CHECKS_DIR)/reset_start_bad
-	@cp -r rtl $(CHECKS_DIR)/reset_start_bad/
+	@mkdir -p $(CHECKS_DIR)/reset_start_bad/rtl
+	@cp -r $(CHECKS_RTL)/. $(CHECKS_DIR)/reset_start_bad/rtl/
 	@patch -s -p1 -d $(CHECKS_DIR)/reset_start_bad < tests/cases/reset_start_clear_wrap.patch || \
 	  { echo "reset_start_bad FAIL: tests/cases/reset_start_clear_wrap.patch does not apply"; exit 1; }
 	@log=$(CHECKS_DIR)/reset_start_bad/run.log; \

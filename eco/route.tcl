@@ -1,0 +1,57 @@
+source flow/setup.tcl
+source flow/common.tcl
+source flow/backend_setup.tcl
+source flow/route_setup.tcl
+source eco/common.tcl
+
+# the nets that the ECO created or changed lose their wires, and every other net is written as it stands
+set input $::env(ROUTE_INPUT)
+set output $::env(ROUTE_OUTPUT)
+read_stage $input
+set block [ord::get_db_block]
+set names {}
+foreach list $::env(ROUTE_NETS) {
+  lappend names {*}[read_lines $build_dir/$list]
+}
+set names [lsort -unique [lsearch -all -inline -not -exact $names {}]]
+set taken_up 0
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    fail "changed net $name not found"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr taken_up
+  }
+}
+puts "nets to route: [llength $names], wires taken up: $taken_up"
+write_lines $build_dir/$output.routed $names
+
+if {[llength $names] > 0} {
+  file mkdir $build_dir/objects
+  write_def $build_dir/objects/route_in.def
+
+  # the router sees the other nets' wires only as special shapes, in a session of its own
+  exec openroad -no_init -no_splash -exit -log $build_dir/logs/${output}_nets.log eco/route_nets.tcl >@ stdout 2>@ stderr
+
+  # the new wires go back in by name, and nothing else is read
+  exec python3 eco/route_splice.py $build_dir/objects/route_out.def $build_dir/$output.routed \
+    $build_dir/objects/${output}_nets.def >@ stdout 2>@ stderr
+  read_def -incremental $build_dir/objects/${output}_nets.def
+}
+
+set open_nets {}
+foreach name $names {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    lappend open_nets $name
+  }
+}
+if {[llength $open_nets] > 0} {
+  fail "[llength $open_nets] changed nets without wires: [lrange $open_nets 0 9]"
+}
+check_antennas -report_file $report_dir/${output}_antenna.txt
+file copy -force $build_dir/$input.nets $build_dir/$output.nets
+file copy -force $build_dir/$input.cells $build_dir/$output.cells
+write_stage $output
