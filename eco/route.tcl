@@ -29,6 +29,17 @@ puts "nets to route: [llength $names], wires taken up: $taken_up"
 write_lines $build_dir/$output.routed $names
 
 if {[llength $names] > 0} {
+  # nets into register and clock gate clock pins keep to the clock layers
+  set clock_nets {}
+  foreach name $names {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm getIoType] eq "INPUT"} {
+        lappend clock_nets $name
+        break
+      }
+    }
+  }
+  write_lines $build_dir/objects/route_clock_nets.txt $clock_nets
   file mkdir $build_dir/objects
   write_def $build_dir/objects/route_in.def
 

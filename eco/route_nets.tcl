@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/common.tcl
 source flow/backend_setup.tcl
 source flow/route_setup.tcl
+source eco/common.tcl
 
 # a database read from DEF, since making nets special in one read from the stored database crashed
 read_lef $tech_lef
@@ -53,6 +54,11 @@ foreach net [$block getNets] {
   }
 }
 puts "nets held as special: $held"
+foreach name [read_lines $build_dir/objects/route_clock_nets.txt] {
+  if {$name ne ""} {
+    [$block findNet $name] setSigType CLOCK
+  }
+}
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
 foreach {layer adjustment} $layer_adjustments {
