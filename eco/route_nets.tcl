@@ -33,10 +33,10 @@ proc hold_net {net} {
         set dy [expr {[$shape yMin] - [$via_box yMin]}]
         foreach box [$via getBoxes] {
           odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-            [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}] ROUTED
+            [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}] NONE
         }
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] ROUTED
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
     }
   }
