@@ -11,7 +11,8 @@ proc write_lines {path lines} {
   close $handle
 }
 
-# fill is taken out for a placement and put back wherever no new cell landed, under its own name
+# fill is taken out for a placement and placed again, and a piece that lands where a released one stood
+# takes its name
 proc take_out_fill {} {
   set fill {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -23,39 +24,25 @@ proc take_out_fill {} {
   return $fill
 }
 
-proc put_back_fill {fill cells prefix} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set boxes {}
-  foreach inst $cells {
-    set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+proc put_back_fill {fill prefix} {
+  filler_placement -prefix $prefix $::fill_cells
+  global_connect
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $prefix* [$inst getName]]} {
+      dict set placed "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]" $inst
+    }
   }
   set displaced {}
   foreach entry $fill {
     lassign $entry name master x y orient
-    set master [$db findMaster $master]
-    set x_max [expr {$x + [$master getWidth]}]
-    set y_max [expr {$y + [$master getHeight]}]
-    set overlap 0
-    foreach box $boxes {
-      lassign $box box_x box_y box_x_max box_y_max
-      if {$x < $box_x_max && $x_max > $box_x && $y < $box_y_max && $y_max > $box_y} {
-        set overlap 1
-        break
-      }
-    }
-    if {$overlap} {
+    set key "$master $x $y $orient"
+    if {[dict exists $placed $key]} {
+      [dict get $placed $key] rename $name
+    } else {
       lappend displaced $name
-      continue
     }
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
   }
-  filler_placement -prefix $prefix $::fill_cells
-  global_connect
   return $displaced
 }
 

@@ -63,7 +63,7 @@ if {[llength $waiting] > 0} {
 # every released cell stays where it is
 set fill [take_out_fill]
 place_alone $new_cells
-set displaced [put_back_fill $fill $new_cells ECO_FILLER_]
+set displaced [put_back_fill $fill ECO_FILLER_]
 check_placement -verbose
 puts "fill displaced by new cells: [llength $displaced]"
 write_lines $report_dir/7_2_place_fill.txt $displaced

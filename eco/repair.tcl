@@ -67,7 +67,7 @@ set repaired {}
 if {[llength $inserted] > 0} {
   set fill [take_out_fill]
   place_alone $inserted
-  set displaced [put_back_fill $fill $inserted ECO_FILLER_${output}_]
+  set displaced [put_back_fill $fill ECO_FILLER_${output}_]
   check_placement -verbose
   write_lines $report_dir/${output}_fill.txt $displaced
   foreach inst $inserted {
