@@ -39,8 +39,8 @@ if {[llength $names] > 0} {
       }
     }
   }
-  write_lines $build_dir/objects/route_clock_nets.txt $clock_nets
   file mkdir $build_dir/objects
+  write_lines $build_dir/objects/route_clock_nets.txt $clock_nets
   write_def $build_dir/objects/route_in.def
 
   # the router sees the other nets' wires only as special shapes, in a session of its own
