@@ -1,3 +1,7 @@
+# detailed route iterations of the routing session; a route that still shorts after these takes up the
+# held nets in the shorts
+set eco_route_iterations 12
+
 proc read_lines {path} {
   set handle [open $path]
   set lines [split [string trim [read $handle]] \n]
@@ -59,4 +63,16 @@ proc place_alone {cells} {
   dict for {inst status} $statuses {
     $inst setPlacementStatus $status
   }
+}
+
+proc is_clock_net {net} {
+  if {[string match clknet_* [$net getName]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
 }

@@ -26,27 +26,54 @@ foreach name $names {
   }
 }
 puts "nets to route: [llength $names], wires taken up: $taken_up"
-write_lines $build_dir/$output.routed $names
 
-if {[llength $names] > 0} {
-  # nets into register and clock gate clock pins keep to the clock layers
+# the router sees the other nets' wires only as special shapes, in a session of its own; where it still
+# leaves a short against a held net, since a new pin lies below that net's wire, the held net is taken up
+# and routed again with the others, in up to three rounds, and a clock net is never taken up
+set released {}
+for {set round 1} {[llength $names] > 0} {incr round} {
   set clock_nets {}
   foreach name $names {
-    foreach iterm [[$block findNet $name] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm getIoType] eq "INPUT"} {
-        lappend clock_nets $name
-        break
-      }
+    if {[is_clock_net [$block findNet $name]]} {
+      lappend clock_nets $name
     }
   }
   file mkdir $build_dir/objects
   write_lines $build_dir/objects/route_clock_nets.txt $clock_nets
   write_def $build_dir/objects/route_in.def
+  file delete -force $report_dir/route_nets_drc.rpt
+  exec openroad -no_init -no_splash -exit -log $build_dir/logs/${output}_nets_$round.log eco/route_nets.tcl >@ stdout 2>@ stderr
 
-  # the router sees the other nets' wires only as special shapes, in a session of its own
-  exec openroad -no_init -no_splash -exit -log $build_dir/logs/${output}_nets.log eco/route_nets.tcl >@ stdout 2>@ stderr
+  set shorted {}
+  foreach line [read_lines $report_dir/route_nets_drc.rpt] {
+    if {[regexp {srcs: net:(\S+) net:(\S+)} $line -> first second]} {
+      foreach name [list $first $second] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [lsearch -exact $names $name] < 0 && ![is_clock_net $net]} {
+          lappend shorted $name
+        }
+      }
+    }
+  }
+  set shorted [lsort -unique $shorted]
+  puts "round $round: [llength [lsearch -all [read_lines $report_dir/route_nets_drc.rpt] {violation type*}]] violations, [llength $shorted] held nets in them"
+  if {[llength $shorted] == 0 || $round == 3} {
+    break
+  }
+  foreach name $shorted {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lappend released {*}$shorted
+  lappend names {*}$shorted
+}
+write_lines $build_dir/$output.routed $names
+write_lines $report_dir/${output}_released.txt $released
 
-  # the new wires go back in by name, and nothing else is read
+# the new wires go back in by name, and nothing else is read
+if {[llength $names] > 0} {
   exec python3 eco/route_splice.py $build_dir/objects/route_out.def $build_dir/$output.routed \
     $build_dir/objects/${output}_nets.def >@ stdout 2>@ stderr
   read_def -incremental $build_dir/objects/${output}_nets.def

@@ -64,6 +64,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# the timer marks the clock nets that global route keeps to the clock layers
+read_libraries SS
+read_sdc $func_sdc
 global_route -allow_congestion -verbose
-detailed_route -output_drc $report_dir/route_nets_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/route_nets_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
 write_def $build_dir/objects/route_out.def
