@@ -1,6 +1,6 @@
 # detailed route iterations of the routing session; a route that still shorts after these takes up the
 # held nets in the shorts
-set eco_route_iterations 12
+set eco_route_iterations 6
 
 proc read_lines {path} {
   set handle [open $path]
