@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/common.tcl
 source flow/backend_setup.tcl
 source flow/route_setup.tcl
+source flow/corners.tcl
 source eco/common.tcl
 
 # repair of the paths that the ECO changed, one corner and mode a session, with every released cell
