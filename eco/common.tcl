@@ -2,6 +2,9 @@
 # held nets in the shorts
 set eco_route_iterations 6
 
+# delay cell of the hold repair of changed paths
+set hold_buffer BUFx2_ASAP7_75t_L
+
 proc read_lines {path} {
   set handle [open $path]
   set lines [split [string trim [read $handle]] \n]

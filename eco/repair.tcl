@@ -5,8 +5,8 @@ source flow/route_setup.tcl
 source flow/corners.tcl
 source eco/common.tcl
 
-# repair of the paths that the ECO changed, one corner and mode a session, with every released cell
-# and every unchanged net held as it is
+# repair of the paths that the ECO changed, one corner and mode a session, with every released cell and
+# every unchanged net left as it is
 set corner $::env(REPAIR_CORNER)
 set input $::env(REPAIR_INPUT)
 set output $::env(REPAIR_OUTPUT)
@@ -16,49 +16,77 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC)
 set_propagated_clock [all_clocks]
-dont_use_cells $repair_dont_use
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
 set ::env(EXTRACT_STAGE) $input
 exec openroad -no_init -no_splash -exit -log $build_dir/logs/${output}_extract.log flow/extract.tcl >@ stdout 2>@ stderr
 read_spef $build_dir/objects/$input.spef
 
 set changed [read_lines $build_dir/$input.nets]
 set new_cells [read_lines $build_dir/$input.cells]
-set released_cells {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_cells [$inst getName]] < 0} {
-    lappend released_cells $inst
-    $inst setDoNotTouch 1
-  }
-}
-foreach net [$block getNets] {
-  if {[lsearch -exact $changed [$net getName]] < 0} {
-    $net setDoNotTouch 1
-  }
-}
-set cells_before [llength [$block getInsts]]
 
-if {$::env(REPAIR_KIND) eq "setup"} {
-  report_worst_slack -max
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -verbose
-  report_worst_slack -max
-} else {
-  report_worst_slack -min
-  repair_timing -hold -hold_margin $eco_hold_margin -verbose
-  report_worst_slack -min
+# endpoints of the changed paths: pins of new cells, and pins on a changed net
+set changed_names [dict create]
+foreach name $changed {
+  dict set changed_names [string map {\\ {}} $name] 1
 }
-foreach inst $released_cells {
-  $inst setDoNotTouch 0
+set new_names [dict create]
+foreach name $new_cells {
+  dict set new_names [string map {\\ {}} $name] 1
 }
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
+proc changed_endpoint {pin} {
+  set inst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+  if {[dict exists $::new_names $inst]} {
+    return 1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  return [expr {$net ne "" && [dict exists $::changed_names [string map {\\ {}} [get_full_name $net]]]}]
 }
 
+proc failing_endpoints {kind margin} {
+  set found {}
+  set other 0
+  foreach path [find_timing_paths -path_delay $kind -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    if {[changed_endpoint $pin]} {
+      lappend found [list $pin [get_property $path slack]]
+    } else {
+      incr other
+    }
+  }
+  return [list $found $other]
+}
+
+set report [open $report_dir/${output}.txt w]
 set inserted {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_cells [$inst getName]] < 0 && [lsearch -exact $released_cells $inst] < 0} {
-    lappend inserted $inst
+if {$::env(REPAIR_KIND) eq "setup"} {
+  # a changed path that misses setup has no repair here and fails the stage
+  lassign [failing_endpoints max [expr {$eco_setup_margin * 1e-12}]] found other
+  puts $report "setup within $eco_setup_margin ps of failing at $corner: [llength $found] changed endpoints, $other others"
+  foreach entry $found {
+    puts $report "  [get_full_name [lindex $entry 0]] [format %.1f [expr {[lindex $entry 1] * 1e12}]] ps"
   }
+  close $report
+  if {[llength $found] > 0} {
+    fail "[llength $found] changed paths within $eco_setup_margin ps of failing setup at $corner"
+  }
+} else {
+  # a delay buffer in front of each changed endpoint that misses hold, the way the sign-off traps advise
+  # where repair_timing leaves endpoints, since repair_timing stopped on a held driver (RSZ-3009)
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    lassign [failing_endpoints min [expr {$eco_hold_margin * 1e-12}]] found other
+    puts $report "pass $pass: hold within $eco_hold_margin ps of failing at $corner: [llength $found] changed endpoints, $other others"
+    if {[llength $found] == 0} {
+      break
+    }
+    foreach entry $found {
+      lassign $entry pin slack
+      set net [get_nets -of_objects $pin]
+      set name eco_hold_[llength $inserted]_$output
+      puts $report "  [get_full_name $pin] [format %.1f [expr {$slack * 1e12}]] ps: $hold_buffer as $name"
+      insert_buffer -buffer_cell $hold_buffer -net $net -load_pins $pin -buffer_name $name -net_name ${name}_net
+      lappend inserted [$block findInst $name]
+    }
+  }
+  close $report
 }
 puts "cells inserted by the repair: [llength $inserted]"
 
