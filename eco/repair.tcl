@@ -57,12 +57,13 @@ proc failing_endpoints {kind margin} {
 
 set report [open $report_dir/${output}.txt w]
 set inserted {}
+set count 0
 if {$::env(REPAIR_KIND) eq "setup"} {
   # a changed path that misses setup has no repair here and fails the stage
-  lassign [failing_endpoints max [expr {$eco_setup_margin * 1e-12}]] found other
+  lassign [failing_endpoints max $eco_setup_margin] found other
   puts $report "setup within $eco_setup_margin ps of failing at $corner: [llength $found] changed endpoints, $other others"
   foreach entry $found {
-    puts $report "  [get_full_name [lindex $entry 0]] [format %.1f [expr {[lindex $entry 1] * 1e12}]] ps"
+    puts $report "  [get_full_name [lindex $entry 0]] [format %.1f [lindex $entry 1]] ps"
   }
   close $report
   if {[llength $found] > 0} {
@@ -72,7 +73,7 @@ if {$::env(REPAIR_KIND) eq "setup"} {
   # a delay buffer in front of each changed endpoint that misses hold, the way the sign-off traps advise
   # where repair_timing leaves endpoints, since repair_timing stopped on a held driver (RSZ-3009)
   for {set pass 1} {$pass <= 3} {incr pass} {
-    lassign [failing_endpoints min [expr {$eco_hold_margin * 1e-12}]] found other
+    lassign [failing_endpoints min $eco_hold_margin] found other
     puts $report "pass $pass: hold within $eco_hold_margin ps of failing at $corner: [llength $found] changed endpoints, $other others"
     if {[llength $found] == 0} {
       break
@@ -80,13 +81,19 @@ if {$::env(REPAIR_KIND) eq "setup"} {
     foreach entry $found {
       lassign $entry pin slack
       set net [get_nets -of_objects $pin]
-      set name eco_hold_[llength $inserted]_$output
-      puts $report "  [get_full_name $pin] [format %.1f [expr {$slack * 1e12}]] ps: $hold_buffer as $name"
-      insert_buffer -buffer_cell $hold_buffer -net $net -load_pins $pin -buffer_name $name -net_name ${name}_net
-      lappend inserted [$block findInst $name]
+      set name ${output}_hold_[incr count]_
+      puts $report "  [get_full_name $pin] [format %.1f $slack] ps: $hold_buffer"
+      insert_buffer -buffer_cell $hold_buffer -net $net -load_pins $pin -buffer_name $name -net_name ${name}net
     }
   }
   close $report
+}
+
+# insert_buffer appends a number to the names that it is given
+foreach inst [$block getInsts] {
+  if {[string match ${output}_hold_* [$inst getName]]} {
+    lappend inserted $inst
+  }
 }
 puts "cells inserted by the repair: [llength $inserted]"
 
