@@ -56,9 +56,13 @@ for {set round 1} {[llength $names] > 0} {incr round} {
     }
   }
   set shorted [lsort -unique $shorted]
-  puts "round $round: [llength [lsearch -all [read_lines $report_dir/route_nets_drc.rpt] {violation type*}]] violations, [llength $shorted] held nets in them"
-  if {[llength $shorted] == 0 || $round == 3} {
+  set violations [llength [lsearch -all [read_lines $report_dir/route_nets_drc.rpt] {violation type*}]]
+  puts "round $round: $violations violations, [llength $shorted] held nets in them"
+  if {$violations == 0} {
     break
+  }
+  if {[llength $shorted] == 0 || $round == 3} {
+    fail "$violations routing violations left after round $round (see $report_dir/route_nets_drc.rpt)"
   }
   foreach name $shorted {
     set net [$block findNet $name]
@@ -72,24 +76,13 @@ for {set round 1} {[llength $names] > 0} {incr round} {
 write_lines $build_dir/$output.routed $names
 write_lines $report_dir/${output}_released.txt $released
 
-# the new wires go back in by name, and nothing else is read
+# the routed nets' entries replace theirs in the DEF of this session, which a session of its own reads
 if {[llength $names] > 0} {
-  exec python3 eco/route_splice.py $build_dir/objects/route_out.def $build_dir/$output.routed \
-    $build_dir/objects/${output}_nets.def >@ stdout 2>@ stderr
-  read_def -incremental $build_dir/objects/${output}_nets.def
+  exec python3 eco/route_splice.py $build_dir/objects/route_in.def $build_dir/objects/route_out.def \
+    $build_dir/$output.routed $build_dir/objects/$output.def >@ stdout 2>@ stderr
+} else {
+  write_def $build_dir/objects/$output.def
 }
-
-set open_nets {}
-foreach name $names {
-  set net [$block findNet $name]
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-    lappend open_nets $name
-  }
-}
-if {[llength $open_nets] > 0} {
-  fail "[llength $open_nets] changed nets without wires: [lrange $open_nets 0 9]"
-}
-check_antennas -report_file $report_dir/${output}_antenna.txt
 file copy -force $build_dir/$input.nets $build_dir/$output.nets
 file copy -force $build_dir/$input.cells $build_dir/$output.cells
-write_stage $output
+exec openroad -no_init -no_splash -exit -log $build_dir/logs/${output}_load.log eco/route_load.tcl >@ stdout 2>@ stderr
