@@ -53,10 +53,33 @@ proc put_back_fill {fill prefix} {
   return $displaced
 }
 
-# the given cells are legalized with every other cell locked
+# the given cells are legalized with every other cell locked, and kept from below the clock nets' wires
+# on M1 and M2, which are never taken up for the routing of a new pin
 proc place_alone {cells} {
+  set block [ord::get_db_block]
+  set blockages {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || ![is_clock_net $net]} {
+      continue
+    }
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {![$shape isVia] && [[$shape getTechLayer] getName] in {M1 M2}} {
+          lappend blockages [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    odb::delete_dbWirePathShape $path_shape
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathItr $paths
+  }
   set statuses {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {[lsearch -exact $cells $inst] < 0} {
       dict set statuses $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
@@ -66,6 +89,10 @@ proc place_alone {cells} {
   dict for {inst status} $statuses {
     $inst setPlacementStatus $status
   }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  puts "placed [llength $cells] cells clear of [llength $blockages] clock wire shapes on M1 and M2"
 }
 
 proc is_clock_net {net} {
