@@ -11,7 +11,41 @@ gds = "build/eco/layout/7_final.gds"
 [frozen]
 start = "build/outflow_dec/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.3 is a functional ECO on the released layout of 1.2"
+# placement: the gates of the four read data bits' old cones, which feed nothing once the bits take their
+# new cones; clock_tree: the eight new flops of the limit flags and their held-back marks, on ungated
+# clk_d4 leaves
+except = [
+  "20",
+  "u_reg_port.g_1946",
+  "u_reg_port.g_1947",
+  "u_reg_port.g_1948",
+  "u_reg_port.g_1949",
+  "u_reg_port.g_1950",
+  "u_reg_port.g_387",
+  "u_reg_port.g_388",
+  "u_reg_port.g_390",
+  "u_reg_port.g_392",
+  "u_reg_port.g_393",
+  "u_reg_port.g_406",
+  "u_reg_port.g_407",
+  "u_reg_port.g_408",
+  "u_reg_port.g_409",
+  "u_reg_port.g_410",
+  "u_reg_port.g_616",
+  "u_reg_port.g_617",
+  "u_reg_port.g_618",
+  "u_reg_port.g_619",
+  "u_reg_port.g_620",
+  "u_reg_port.limit_flags[0]$_SDFF_PP0_",
+  "u_reg_port.limit_flags[1]$_SDFF_PP0_",
+  "u_reg_port.limit_flags[2]$_SDFF_PP0_",
+  "u_reg_port.limit_flags[3]$_SDFF_PP0_",
+  "u_retune.eld_held[0][0]$_DFF_P_",
+  "u_retune.eld_held[0][1]$_DFF_P_",
+  "u_retune.res_held[0][0]$_DFF_P_",
+  "u_retune.res_held[0][1]$_DFF_P_",
+]
+reason = "release 1.3 is a functional ECO on the released layout of 1.2: the dead gates of the changed read data bits are removed and the new flops join the clk_d4 tree"
 
 [[mode]]
 name = "func"
