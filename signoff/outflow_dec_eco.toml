@@ -15,7 +15,6 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # new cones; clock_tree: the eight new flops of the limit flags and their held-back marks, on ungated
 # clk_d4 leaves
 except = [
-  "20",
   "u_reg_port.g_1946",
   "u_reg_port.g_1947",
   "u_reg_port.g_1948",
