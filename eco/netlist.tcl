@@ -83,8 +83,8 @@ foreach row [read_table $patch_dir/connections.tsv] {
 }
 puts "copied gates: [llength $added]"
 
-# new registers as scan flops, and changed registers on their new data cones
-set enable_net [[$block findBTerm $scan_enable_port] getNet]
+# new registers as scan flops, their scan pins joined when they are placed, and changed registers on
+# their new data cones
 set new_flops {}
 set freed_nets {}
 set touched_nets {}
@@ -96,7 +96,6 @@ foreach row [read_table $patch_dir/registers.tsv] {
     set inst [odb::dbInst_create $block [master_of [dict get $scan_twins $base]_$flavour] [db_name $name]]
     [$inst findITerm D] connect $data_net
     [$inst findITerm QN] connect [reference_net net $output]
-    [$inst findITerm SE] connect $enable_net
     lappend new_flops $inst
     lappend added $inst
   } else {

@@ -197,6 +197,16 @@ for {set link 0} {$link < [llength $best_members]} {incr link} {
     lappend chain {*}[lsort -command from_link_start [dict get $inserted $link]]
   }
 }
+# each new flop takes the scan enable of the chain member before it, a leaf of the enable's buffer tree
+set enable ""
+foreach inst $chain {
+  if {[lsearch -exact $new_flops $inst] >= 0} {
+    [$inst findITerm SE] connect $enable
+    lappend changed_nets [$enable getName]
+  } else {
+    set enable [[$inst findITerm SE] getNet]
+  }
+}
 set net [[[lindex $chain 0] findITerm SI] getNet]
 foreach inst $chain {
   set input [$inst findITerm SI]

@@ -81,7 +81,7 @@ if {$::env(REPAIR_KIND) eq "setup"} {
     foreach entry $found {
       lassign $entry pin slack
       set net [get_nets -of_objects $pin]
-      set name ${output}_hold_[incr count]_
+      set name eco_${output}_hold_[incr count]_
       puts $report "  [get_full_name $pin] [format %.1f $slack] ps: $hold_buffer"
       insert_buffer -buffer_cell $hold_buffer -net $net -load_pins $pin -buffer_name $name -net_name ${name}net
     }
@@ -91,7 +91,7 @@ if {$::env(REPAIR_KIND) eq "setup"} {
 
 # insert_buffer appends a number to the names that it is given
 foreach inst [$block getInsts] {
-  if {[string match ${output}_hold_* [$inst getName]]} {
+  if {[string match eco_${output}_hold_* [$inst getName]]} {
     lappend inserted $inst
   }
 }

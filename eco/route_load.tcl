@@ -14,6 +14,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $build_dir/objects/${output}.def
 set block [ord::get_db_block]
 
+# the supply rules of the floorplan do not travel in DEF
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 set open_nets {}
 foreach name [read_lines $build_dir/$output.routed] {
   set net [$block findNet $name]
