@@ -41,6 +41,9 @@ for {set round 1} {[llength $names] > 0} {incr round} {
   file mkdir $build_dir/objects
   write_lines $build_dir/objects/route_clock_nets.txt $clock_nets
   write_def $build_dir/objects/route_in.def
+  write_lines $build_dir/objects/route_names.txt $names
+  exec python3 eco/route_patches.py $build_dir/objects/route_in.def $build_dir/objects/route_names.txt \
+    $build_dir/objects/route_patches.txt >@ stdout 2>@ stderr
   file delete -force $report_dir/route_nets_drc.rpt
   exec openroad -no_init -no_splash -exit -log $build_dir/logs/${output}_nets_$round.log eco/route_nets.tcl >@ stdout 2>@ stderr
 

@@ -54,6 +54,23 @@ foreach net [$block getNets] {
   }
 }
 puts "nets held as special: $held"
+
+# their patches, which the paths leave out
+set tech [[ord::get_db] getTech]
+set patches 0
+foreach line [read_lines $build_dir/objects/route_patches.txt] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name layer x1 y1 x2 y2
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getSWires]] == 0} {
+    fail "patch of $name, which is not held"
+  }
+  odb::dbSBox_create [lindex [$net getSWires] 0] [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+  incr patches
+}
+puts "patches held: $patches"
 foreach name [read_lines $build_dir/objects/route_clock_nets.txt] {
   if {$name ne ""} {
     [$block findNet $name] setSigType CLOCK
