@@ -62,11 +62,8 @@ foreach line [read_lines $build_dir/objects/route_patches.txt] {
   if {$line eq ""} {
     continue
   }
-  lassign $line name layer x1 y1 x2 y2
+  lassign [split $line " "] name layer x1 y1 x2 y2
   set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
   if {$net eq "NULL" || [llength [$net getSWires]] == 0} {
     fail "patch of $name, which is not held"
   }
