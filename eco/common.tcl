@@ -53,13 +53,24 @@ proc put_back_fill {fill prefix} {
   return $displaced
 }
 
-# the given cells are legalized with every other cell locked, and kept from below the clock nets' wires
-# on M1 and M2, which are never taken up for the routing of a new pin
+# the given cells are legalized with every other cell locked, and kept from below the wires and vias of
+# the nets on M1 and M2 around them: a net that is not rerouted shorted to a flop placed below its wire
+# (run E3), and a clock net is never rerouted
 proc place_alone {cells} {
   set block [ord::get_db_block]
+  set tile [expr {20 * [$block getDbUnitsPerMicron]}]
+  set window {}
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    for {set i -1} {$i <= 1} {incr i} {
+      for {set j -1} {$j <= 1} {incr j} {
+        dict set window "[expr {$x / $tile + $i}] [expr {$y / $tile + $j}]" 1
+      }
+    }
+  }
   set blockages {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || ![is_clock_net $net]} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
     set paths [odb::new_dbWirePathItr]
@@ -69,7 +80,24 @@ proc place_alone {cells} {
     while {[$paths getNextPath $path]} {
       while {[$paths getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {![$shape isVia] && [[$shape getTechLayer] getName] in {M1 M2}} {
+        if {![dict exists $window "[expr {[$shape xMin] / $tile}] [expr {[$shape yMin] / $tile}]"]} {
+          continue
+        }
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set via_box [$via getBBox]
+          set dx [expr {[$shape xMin] - [$via_box xMin]}]
+          set dy [expr {[$shape yMin] - [$via_box yMin]}]
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in {M1 M2}} {
+              lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+            }
+          }
+        } elseif {[[$shape getTechLayer] getName] in {M1 M2}} {
           lappend blockages [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
       }
@@ -92,7 +120,7 @@ proc place_alone {cells} {
   foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
   }
-  puts "placed [llength $cells] cells clear of [llength $blockages] clock wire shapes on M1 and M2"
+  puts "placed [llength $cells] cells clear of [llength $blockages] wire and via shapes on M1 and M2"
 }
 
 proc is_clock_net {net} {
