@@ -33,7 +33,7 @@ if {[llength $open_nets] > 0} {
 }
 check_antennas -report_file $report_dir/${output}_antenna.txt
 
-# the router's checker over the routed nets' area, 2 um around it
+# the router's checker over the area of the routed nets' cells, 2 um around it
 set margin [expr {2 * [$block getDbUnitsPerMicron]}]
 set area {}
 foreach name [read_lines $build_dir/$output.routed] {
@@ -41,16 +41,15 @@ foreach name [read_lines $build_dir/$output.routed] {
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     continue
   }
-  set box [[$net getWire] getBBox]
-  if {$box eq "NULL" || $box eq ""} {
-    continue
-  }
-  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {$area eq ""} {
-    set area $corners
-  } else {
-    set area [list [expr {min([lindex $area 0], [lindex $corners 0])}] [expr {min([lindex $area 1], [lindex $corners 1])}] \
-      [expr {max([lindex $area 2], [lindex $corners 2])}] [expr {max([lindex $area 3], [lindex $corners 3])}]]
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$area eq ""} {
+      set area $corners
+    } else {
+      set area [list [expr {min([lindex $area 0], [lindex $corners 0])}] [expr {min([lindex $area 1], [lindex $corners 1])}] \
+        [expr {max([lindex $area 2], [lindex $corners 2])}] [expr {max([lindex $area 3], [lindex $corners 3])}]]
+    }
   }
 }
 if {$area ne ""} {
