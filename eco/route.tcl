@@ -33,6 +33,8 @@ puts "nets to route: [llength $names], wires taken up: $taken_up"
 # since a new pin lies below its wire or the router does not apply corner spacing to special wiring,
 # the held net is taken up and routed again with the others, in up to three rounds, and a clock net
 # is never taken up
+# violations that touch a routed net, and the held nets in them; the checker also reports shapes of
+# released nets alone, which sign-off's run on the released database passed, and those are left out
 proc violation_nets {report names} {
   set found {}
   set count 0
@@ -40,18 +42,27 @@ proc violation_nets {report names} {
     fail "no violation report $report"
   }
   foreach line [read_lines $report] {
-    if {[string match "violation type*" $line]} {
-      incr count
+    if {![regexp {srcs: (.*)$} $line -> sources]} {
+      continue
     }
-    if {[regexp {srcs: (.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^net:(\S+)$} $source -> name]} {
-          set net [[ord::get_db_block] findNet $name]
-          if {$net ne "NULL" && [lsearch -exact $names $name] < 0 && ![is_clock_net $net]} {
-            lappend found $name
-          }
+    set held {}
+    set touches 0
+    foreach source [split $sources " "] {
+      if {![regexp {^net:(\S+)$} $source -> name]} {
+        continue
+      }
+      if {[lsearch -exact $names $name] >= 0} {
+        set touches 1
+      } else {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && ![is_clock_net $net]} {
+          lappend held $name
         }
       }
+    }
+    if {$touches} {
+      incr count
+      lappend found {*}$held
     }
   }
   return [list $count [lsort -unique $found]]
