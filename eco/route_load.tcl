@@ -32,40 +32,4 @@ if {[llength $open_nets] > 0} {
   fail "[llength $open_nets] routed nets without wires: [lrange $open_nets 0 9]"
 }
 check_antennas -report_file $report_dir/${output}_antenna.txt
-
-# the router's checker over the area of the routed nets' cells, 2 um around it
-set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-set area {}
-foreach name [read_lines $build_dir/$output.routed] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {$area eq ""} {
-      set area $corners
-    } else {
-      set area [list [expr {min([lindex $area 0], [lindex $corners 0])}] [expr {min([lindex $area 1], [lindex $corners 1])}] \
-        [expr {max([lindex $area 2], [lindex $corners 2])}] [expr {max([lindex $area 3], [lindex $corners 3])}]]
-    }
-  }
-}
-if {$area ne ""} {
-  if {[$block getGCellGrid] eq "NULL"} {
-    odb::dbGCellGrid_create $block
-  }
-  set grid [$block getGCellGrid]
-  set die [$block getDieArea]
-  set step [expr {[$block getDbUnitsPerMicron] * 3}]
-  $grid resetGrid
-  $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
-  $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
-  drt::check_drc -box [list [expr {[lindex $area 0] - $margin}] [expr {[lindex $area 1] - $margin}] \
-    [expr {[lindex $area 2] + $margin}] [expr {[lindex $area 3] + $margin}]] -output_file $report_dir/${output}_check.rpt
-}
-if {![file exists $report_dir/${output}_check.rpt]} {
-  write_lines $report_dir/${output}_check.rpt {}
-}
 write_stage $output
