@@ -4,7 +4,7 @@ Outflow-DEC Clock Table
 
 This page holds the measured insertion delay and skew of every clock of the block, at each crossing
 between clocks and against each set_max_delay bound, as written by ``make clock_table`` in run
-``G12``.
+``G14``.
 
 Latency is counted from the clock port to a register clock pin, midway between early and late
 arrival, and skew is the spread of the latencies in a row. A crossing row holds the registers of
@@ -29,129 +29,129 @@ The SS figures are taken at 0.63 V and 100 C from ``6_final.odb``, with parasiti
      - Verdict
    * - clk_fs
      - 3497
-     - 261.8
-     - 332.6
-     - 294.1
-     - 70.9
+     - 262.5
+     - 333.3
+     - 294.3
+     - 70.8
      - latency 350, skew 80
      - ok
    * - clk_d2
      - 547
-     - 297.7
-     - 303.8
-     - 301.0
+     - 298.7
+     - 304.8
+     - 302.0
      - 6.1
      - latency 420, working 390, skew 80
      - ok
    * - clk_d4
-     - 1714
-     - 306.3
-     - 374.0
-     - 337.6
-     - 67.7
+     - 1722
+     - 306.6
+     - 374.9
+     - 338.6
+     - 68.3
      - latency 420, working 390, skew 80
      - ok
    * - clk_reg
      - 93
-     - 169.6
-     - 233.1
-     - 196.3
+     - 170.5
+     - 234.0
+     - 197.3
      - 63.5
      - skew 80
      - ok
    * - dfe_clk port
      - 1
-     - 334.6
-     - 334.6
-     - 334.6
+     - 335.4
+     - 335.4
+     - 335.4
      - -
      - latency 420, working 390
      - ok
    * - dfe_clk/clk_d4
      - 38
-     - 333.7
-     - 336.1
-     - 334.9
-     - 2.4
+     - 335.0
+     - 337.4
+     - 336.2
+     - 2.3
      - skew 80
      - ok
    * - clk_d4 side
      - 37
-     - 333.7
-     - 336.1
-     - 334.9
-     - 2.4
+     - 335.0
+     - 337.4
+     - 336.2
+     - 2.3
      - -
      - -
    * - clk_fs/clk_d2
      - 138
-     - 276.6
-     - 313.1
-     - 292.9
+     - 277.1
+     - 313.7
+     - 293.6
      - 36.5
      - skew 80, lead 60
-     - ok (lead 24.9)
+     - ok (lead 25.4)
    * - clk_fs side
      - 69
-     - 276.6
-     - 313.1
-     - 284.3
+     - 277.1
+     - 313.7
+     - 284.7
      - 36.5
      - -
      - -
    * - clk_d2 side
      - 69
-     - 299.5
-     - 303.8
-     - 301.5
+     - 300.5
+     - 304.8
+     - 302.5
      - 4.3
      - -
      - -
    * - clk_fs/clk_d4
      - 1160
-     - 312.9
-     - 374.0
-     - 325.4
-     - 61.1
+     - 313.3
+     - 374.9
+     - 325.9
+     - 61.6
      - skew 80, lead 60
-     - ok (lead 25.5)
+     - ok (lead 25.6)
    * - clk_fs side
      - 773
-     - 312.9
-     - 332.6
-     - 319.0
-     - 19.8
+     - 313.3
+     - 333.3
+     - 319.4
+     - 20.1
      - -
      - -
    * - clk_d4 side
      - 387
-     - 319.8
-     - 374.0
-     - 338.3
-     - 54.2
+     - 320.2
+     - 374.9
+     - 338.8
+     - 54.7
      - -
      - -
    * - clk_d2/clk_d4
      - 144
-     - 298.7
-     - 337.5
-     - 317.6
-     - 38.8
+     - 299.6
+     - 338.8
+     - 318.7
+     - 39.2
      - skew 80
      - ok
    * - clk_d2 side
      - 72
-     - 298.7
-     - 301.5
-     - 300.3
-     - 2.8
+     - 299.6
+     - 302.5
+     - 301.3
+     - 2.9
      - -
      - -
    * - clk_d4 side
      - 72
-     - 332.5
-     - 337.5
-     - 334.8
+     - 333.9
+     - 338.8
+     - 336.2
      - 4.9
      - -
      - -
@@ -159,23 +159,23 @@ The SS figures are taken at 0.63 V and 100 C from ``6_final.odb``, with parasiti
      - 32
      - 139.2
      - 180.4
-     - 156.8
+     - 156.9
      - -
      - bound 3616.9
      - ok
    * - clk_d4 to clk_reg synchronizer
      - 2
      - 152.6
-     - 153.8
-     - 153.2
+     - 153.9
+     - 153.3
      - -
      - bound 3616.9
      - ok
    * - clk_reg to clk_d4 data
      - 45
      - 186.9
-     - 363.4
-     - 260.5
+     - 364.5
+     - 260.7
      - -
      - bound 3616.9
      - ok
@@ -189,9 +189,9 @@ The SS figures are taken at 0.63 V and 100 C from ``6_final.odb``, with parasiti
      - ok
    * - rst_fs_n to clk_fs synchronizer
      - 1
-     - 72.8
-     - 72.8
-     - 72.8
+     - 72.9
+     - 72.9
+     - 72.9
      - -
      - bound 3616.9
      - ok
@@ -222,144 +222,144 @@ The FF figures are taken at 0.77 V and 0 C from ``6_final.odb``, with parasitics
      - Verdict
    * - clk_fs
      - 3497
-     - 167.4
-     - 210.4
-     - 188.3
-     - 43.0
+     - 167.9
+     - 210.5
+     - 188.4
+     - 42.5
      - latency 350, skew 80
      - ok
    * - clk_d2
      - 547
-     - 186.7
-     - 190.8
-     - 188.6
-     - 4.1
+     - 187.2
+     - 191.2
+     - 189.1
+     - 4.0
      - latency 420, working 390, skew 80
      - ok
    * - clk_d4
-     - 1714
-     - 194.4
-     - 243.2
-     - 219.9
-     - 48.9
+     - 1722
+     - 194.5
+     - 243.9
+     - 220.5
+     - 49.3
      - latency 420, working 390, skew 80
      - ok
    * - clk_reg
      - 93
-     - 99.0
-     - 137.2
-     - 114.7
-     - 38.2
+     - 99.5
+     - 137.6
+     - 115.1
+     - 38.1
      - skew 80
      - ok
    * - dfe_clk port
      - 1
-     - 203.5
-     - 203.5
-     - 203.5
+     - 204.1
+     - 204.1
+     - 204.1
      - -
      - latency 420, working 390
      - ok
    * - dfe_clk/clk_d4
      - 38
-     - 203.5
-     - 222.0
-     - 220.5
-     - 18.5
+     - 204.1
+     - 222.9
+     - 221.4
+     - 18.9
      - skew 80
      - ok
    * - clk_d4 side
      - 37
-     - 219.8
-     - 222.0
-     - 221.0
-     - 2.3
+     - 220.7
+     - 222.9
+     - 221.9
+     - 2.2
      - -
      - -
    * - clk_fs/clk_d2
      - 138
-     - 178.9
-     - 200.8
-     - 186.2
-     - 22.0
+     - 179.2
+     - 201.2
+     - 186.5
+     - 21.9
      - skew 80, lead 60
-     - ok (lead 10.2)
+     - ok (lead 10.4)
    * - clk_fs side
      - 69
-     - 178.9
-     - 200.8
-     - 183.2
-     - 22.0
+     - 179.2
+     - 201.2
+     - 183.5
+     - 21.9
      - -
      - -
    * - clk_d2 side
      - 69
-     - 187.7
-     - 190.8
-     - 189.1
+     - 188.2
+     - 191.2
+     - 189.6
      - 3.1
      - -
      - -
    * - clk_fs/clk_d4
      - 1160
-     - 197.1
-     - 243.2
-     - 207.3
-     - 46.2
+     - 197.3
+     - 243.9
+     - 207.5
+     - 46.6
      - skew 80, lead 60
-     - ok (lead 21.1)
+     - ok (lead 21.2)
    * - clk_fs side
      - 773
-     - 197.1
-     - 210.4
-     - 201.9
-     - 13.3
+     - 197.3
+     - 210.5
+     - 202.1
+     - 13.2
      - -
      - -
    * - clk_d4 side
      - 387
-     - 203.3
-     - 243.2
-     - 218.2
-     - 39.9
+     - 203.5
+     - 243.9
+     - 218.4
+     - 40.3
      - -
      - -
    * - clk_d2/clk_d4
      - 144
-     - 186.7
-     - 223.5
-     - 204.5
-     - 36.7
+     - 187.2
+     - 224.4
+     - 205.2
+     - 37.2
      - skew 80
      - ok
    * - clk_d2 side
      - 72
-     - 186.7
-     - 189.2
-     - 188.1
+     - 187.2
+     - 189.6
+     - 188.5
      - 2.4
      - -
      - -
    * - clk_d4 side
      - 72
-     - 219.3
-     - 223.5
-     - 221.0
+     - 220.2
+     - 224.4
+     - 221.9
      - 4.2
      - -
      - -
    * - clk_d4 to clk_reg data
      - 32
      - 72.0
-     - 90.4
-     - 80.5
+     - 90.5
+     - 80.6
      - -
      - bound 3616.9
      - ok
    * - clk_d4 to clk_reg synchronizer
      - 2
-     - 73.6
-     - 74.9
+     - 73.7
+     - 75.0
      - 74.3
      - -
      - bound 3616.9
@@ -367,8 +367,8 @@ The FF figures are taken at 0.77 V and 0 C from ``6_final.odb``, with parasitics
    * - clk_reg to clk_d4 data
      - 45
      - 92.1
-     - 180.3
-     - 125.1
+     - 180.9
+     - 125.2
      - -
      - bound 3616.9
      - ok

@@ -10,6 +10,14 @@ writes post-filter taps and loop codes for 16 tuning states. The block is
 implemented flat on ASAP7 as `outflow_dec`, with 16 fakeregfile_64x64 and
 2 fakeram7_256x32 macros.
 
+Release 1.3 adds four sticky tracking limit flags to STATUS (bits 23:20)
+as a functional ECO on the routed database of release 1.2. The RTL,
+testbench, constraints and flow of release 1.2 are frozen; the change
+lives in `eco/` as patches to a copy of the sources and as a scripted ECO
+stage on 1.2's routed database, with its own sign-off configuration
+`signoff/outflow_dec_eco.toml`. The hand-off of release 1.3 is the ECO
+database and the views written from it (`build/eco/views/`).
+
 ![Routed block, run G12: lag arrays red, capture orange, post-filters yellow, decimators green and blue, banks magenta beside the grey macros, retune teal, clock buffers black](runs/g12_final.png)
 
 ## Targets and results
@@ -128,8 +136,11 @@ limits).
 
 | Command | What it does |
 |---|---|
-| `make check` | the CI checks above |
-| `make signoff` | the whole flow to GDS and the hand-off views, `signoff run signoff/outflow_dec.toml`, then the own checks and the clock table on the final database (`SIGNOFF_ARGS=--record` records the figures) |
+| `make check` | the CI checks above, with the ECO configuration's lock, design, bench and mutants on the patched copy (`make eco_function`) |
+| `make signoff` | release 1.2's flow to GDS and its views, then the ECO of release 1.3 on its routed database, `signoff run` of both configurations, the ECO database's views and Liberty comparison, and the own checks and clock table of both databases (`SIGNOFF_ARGS=--record` records the figures); the clock table of the ECO database is written to `doc/clock_table.rst`, that of 1.2 to `build/outflow_dec/reports/clock_table.rst` |
+| `make eco_copy eco_netlist` | the patched copy of the sources in `build/eco/src` (`eco/*.patch`) and its netlist from the frozen synthesis script |
+| `make eco_layout` | the ECO stages on 1.2's final database, `build/eco/layout/7_1_netlist` to `7_final` |
+| `make eco_views eco_liberty_compare eco_checks` | the hand-off views of the ECO database, their Liberty comparison, and the own checks and clock table on it, through the released rules in `build/eco/views` |
 | `make finish` | the flow to the filled, routed and repaired database, its netlist and its GDS |
 | `make views` | the hand-off views below; it runs the flow to the final database first if that is not built |
 | `make liberty_compare` | every figure of every port of the Liberty views, early and late at SS and FF, read by a one-cell top as `doc/integration.rst` gives, against the block's flat timing at 16 conditions between the table points: within 5 ps and never optimistic (`liberty_compare_bad` must reject `reg_rdata[0]` scaled by 1.05 and by 0.99) |
@@ -185,6 +196,30 @@ limit their SLVT flavour, moves cells of hold paths within 10 ps to a
 slower threshold flavour, and takes back any such swap on a setup path
 at SS within 3 ps. None of these swaps needs a new wire.
 
+The ECO stages of release 1.3 (`eco/eco.mk`) start from
+`build/outflow_dec/6_final.odb`. `eco/netlist_patch.py` compares the
+netlist of the patched copy with the released one, and lists the fan-in
+cones of the new registers and of those whose cone reaches a new register,
+down to registers, macros and ports. It leaves abc's buffers out and
+reuses a released gate of the same function on the same inputs. The
+netlist stage (`7_1_netlist`) copies the cones into the database, makes
+the new registers scan flops and removes the gates that no longer drive
+anything. The placement stage (`7_2_place`) places the new cells beside
+their unit with every other cell locked and clear of every net's M1 and
+M2 shapes, hangs the new flops on the nearest clk_d4 leaf with no clock
+gate above it, stitches them into the clk_d4 chain that passes nearest,
+and writes its own `scan_chains.tsv` and `scan_order.txt`. The routing
+stage (`7_3_route`) routes only the nets that the ECO created or changed,
+in a session where every other net is held as special wiring, and takes
+up a held net only where a violation against it remains, never a clock
+net. Three repair sessions judge the changed paths on extracted
+parasitics (setup at SS, hold at FF in both modes) and add a buffer in
+front of a changed endpoint within 8 ps of a hold miss; the second routing
+stage (`7_7_route`) routes the nets of those buffers, and `7_final` is
+streamed as the released flow streams. Release 1.2 alone is built with
+`make finish views` and signed off with
+`signoff run signoff/outflow_dec.toml`.
+
 Stages write `build/outflow_dec/` (databases, `logs/`, `reports/`,
 `objects/`) and restart when the content of their inputs changes
 (`flow/stamp.sh`); signoff writes `build/signoff/`. The SPEF of the views
@@ -217,3 +252,4 @@ sign-off finds every wire and via of the database in the GDS.
 | `runs/` | the run table, run records, sign-off figures and the layout picture |
 | `.ci/run` | the CI entry, which installs what it needs and runs `make check` |
 | `design.json` | the design's description for sign-off |
+| `eco/` | release 1.3: the patches of the RTL, testbench, model and design description, the ECO stage's scripts and its make fragment |
