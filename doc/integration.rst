@@ -512,7 +512,10 @@ and out (see `Port budgets`_).
 The scan flops have only an inverted output, so a chain inverts its data
 once per flop. The table is taken from ``build/outflow_dec/scan_chains.tsv``,
 which the scan stitch of the flow writes, and its lengths are those of runs
-F2 to G3 and of run G12. The order of the flops is in ``build/outflow_dec/scan_order.txt``.
+F2 to G3 and of runs G12 to G14. The order of the flops is in ``build/outflow_dec/scan_order.txt``.
+Release 1.3 adds its 8 new flops to chain 14, which then holds 432 flops
+with an even number of inversions; the ECO writes its own table and order
+to ``build/eco/layout/scan_chains.tsv`` and ``scan_order.txt`` (run G14).
 
 .. list-table::
    :header-rows: 1
@@ -535,12 +538,26 @@ F2 to G3 and of run G12. The order of the flops is in ``build/outflow_dec/scan_o
      - odd
    * - 11 to 14
      - clk_d4
-     - 424 each
+     - 424 each; chain 14 432 from release 1.3
      - even
    * - 15
      - clk_reg
      - 93
      - odd
+
+
+Release 1.3
+===========
+
+Release 1.3 changes no port, pin, pin order, outline or clock of the block.
+Its only change at the interface is bits 23:20 of STATUS, the tracking
+limit flags (see Outflow-DEC Interface, section Register map), and its only
+change at test is the length of scan chain 14 (see `Scan`_). Its hand-off
+views are written from the ECO database to ``build/eco/views/`` under the
+same file names as below (``make eco_views``). Release 1.3 is not signed
+off: sign-off of the ECO database in run G14 found 70 routing and 15 deck
+corner-spacing markers, and every other check passed. The Liberty views of
+the ECO database passed their comparison at SS and FF in run G14.
 
 
 Hand-off views

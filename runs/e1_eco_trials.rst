@@ -1,4 +1,4 @@
-Runs E1 to E4: trials of the release 1.3 ECO on the database of run G13
+Runs E1 to E5: trials of the release 1.3 ECO on the database of run G13
 ========================================================================
 
 The ECO stages were run by hand (E1) and through make (E2, E3) in a clone
@@ -101,3 +101,22 @@ moved them by 17.6 um at most and 261 um in all.
 
 E4 (commit b82721a) routed the 204 changed nets in one round with no
 violation and took up no held net.
+
+E4's sign-off, on the routing, deck, LVS, frozen, slack, grid and
+parasitics checks, passed LVS and everything else but routing and the
+deck, which found 70 and 15 corner-to-corner spacing markers between the
+routed nets and held neighbours; run G14 found the same. The routing
+session's router applies no corner spacing against special wiring.
+
+E5 (commit fece5b9) read each round's stage back with the router's own
+checker over the area of the routed nets' cells, and took up the held nets
+of the markers that touch a routed net:
+
+.. code-block:: text
+
+   round 1: 0 violations in the routing session, 73 in the stage, 64 held nets in them
+   round 2: 0 violations in the routing session, 69 in the stage, 66 held nets in them
+   FAIL: 78 routing violations left after round 3
+
+Each round met new held neighbours, so the markers did not fall, and the
+routing stage was returned to E4's (commit 7d0c8cf).

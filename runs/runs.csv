@@ -23,3 +23,10 @@ G11,2851b70,"clean build, full sign-off",24,54512,56.19,187.218 x 116.910,78.9,0
 G12,4be274a,"repair to sign-off on a copy of G11's build",24,54544,56.20,187.218 x 116.910,78.6,0,9.7,3544.1,10.0,0,"routing, deck and LVS clean","SIGNOFF PASS, 28 passed; own checks and clock table met (clk_fs/clk_d4 61.1 ps, clk_d2/clk_d4 38.8 ps at SS); release 1.1"
 V3,4be274a,"Liberty views and comparison on G12",24,,,187.218 x 116.910,,,,,,,,"port views: 18,624 figures per corner, 0 over 5 ps, 0 optimistic, 0 missing at SS and FF, worst 4.13 ps; bad input rejected at 1.05 and 0.99"
 R1,3d766a0,"signoff --release on G12",24,54544,56.20,187.218 x 116.910,78.6,0,9.7,3544.1,10.0,0,"routing, deck and LVS clean","SIGNOFF PASS, 29 passed with record; release 1.2"
+G13,4fe7709,"release 1.2 from an empty build folder, full sign-off",24,54544,56.20,187.218 x 116.910,78.6,0,9.7,3544.1,10.0,0,"routing, deck and LVS clean","SIGNOFF PASS, 28 passed; own checks and clock table met; every figure equal to G12's"
+E1,2d13ed3 to fd2501b,"ECO stages by hand on G13's database",24,,,187.218 x 116.910,,,,,,,,"86 cells added, 20 removed, 228 nets rerouted at the routed stage; read_def -incremental took wires of 7 of 208 nets; first sign-off could not read the netlist (names with a leading digit), grid and scan_en failed"
+E2,60f3ea7,"make eco_layout on G13's database, sign-off of the ECO configuration",24,54613,,187.218 x 116.910,78.7,0,7.1,,,0,"LVS 10 shorts, router and deck corner-spacing markers","SIGNOFF FAIL: lvs, routing, drc, record; held nets' patches unseen by the routing session"
+E3,92799c9,"E2 with the held nets' patches",24,,,187.218 x 116.910,,,,,,0,"LVS 10 shorts","new cells placed below held nets' M2 wires"
+E4,b82721a,"E3 with new cells placed clear of M1 and M2 shapes",24,54613,,187.218 x 116.910,78.8,0,7.6,,,0,"LVS clean; 70 router and 15 deck corner-spacing markers","routed in one round with no held net taken up"
+E5,fece5b9,"E4 with the stage checked and held nets of its markers taken up",24,,,187.218 x 116.910,,,,,,,"73, 69, 78 markers in three rounds","did not converge; the stage returned to E4's rounds"
+G14,60f3ea7 to b82721a,"make signoff of release 1.2 and its ECO from an empty build folder",24,54613,56.24,187.218 x 116.910,78.8,0,7.6,3544.0,7.6,0,"ECO: LVS clean; 70 router and 15 deck corner-spacing markers","1.2: SIGNOFF PASS, 28 passed, own checks met; ECO: SIGNOFF FAIL, 27 passed, routing and drc failed; 89 cells added, 20 removed, 226 nets rerouted; ECO views' Liberty comparison passed; own checks and clock table met on the ECO database"

@@ -16,9 +16,14 @@ testbench, constraints and flow of release 1.2 are frozen; the change
 lives in `eco/` as patches to a copy of the sources and as a scripted ECO
 stage on 1.2's routed database, with its own sign-off configuration
 `signoff/outflow_dec_eco.toml`. The hand-off of release 1.3 is the ECO
-database and the views written from it (`build/eco/views/`).
+database and the views written from it (`build/eco/views/`). Release 1.3
+is not signed off: its routing and deck checks find corner-spacing
+markers at the ECO's new wires (see Status), and release 1.2 stays the
+signed-off release.
 
 ![Routed block, run G12: lag arrays red, capture orange, post-filters yellow, decimators green and blue, banks magenta beside the grey macros, retune teal, clock buffers black](runs/g12_final.png)
+
+![Run G14: release 1.2 (left) and its ECO of release 1.3 (right), cells faded by unit, the ECO's 89 new cells as green marks](runs/g14_eco.png)
 
 ## Targets and results
 
@@ -27,7 +32,9 @@ of commit 4be274a whose build resumed from run G11's stages (a `make
 signoff` from an empty build folder on commit 2851b70) at the repair on the
 routed database, at the SS corner with 5% OCV unless a row says otherwise.
 Sign-off ended in SIGNOFF PASS, and the project's own checks and clock
-table met every target.
+table met every target. Runs G13 (commit 4fe7709) and G14 (commit 60f3ea7,
+moved to b82721a before its ECO stages) rebuilt release 1.2 from an empty
+build folder with every figure equal.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -51,7 +58,42 @@ table met every target.
 | coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches | G12 sign-off |
 | Liberty views against the block | within 5 ps, none optimistic | 18,624 figures per corner at SS and FF, worst 4.13 ps, none optimistic or missing | V3 |
 
+The ECO of release 1.3 on that database, from run G14 (commit b82721a's
+ECO scripts, which are the final commit's), at SS with 5% OCV unless a row
+says otherwise. Sign-off ended in SIGNOFF FAIL with 27 checks passed and
+the routing and deck checks failed, both listed in `signoff/pending`.
+
+| Target | Specification | Measured, ECO | Run |
+|---|---|---|---|
+| cells added, removed | 150, 50 at most | 89, 20 (none moved or resized) | G14 sign-off |
+| nets rerouted | 1,200 at most | 226 | G14 sign-off |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | passed, 28 exceptions (20 removed gates, 8 new clock sinks) | G14 sign-off |
+| setup, func, SS, TT and FF | met | +78.8, +299.0, +346.8 ps | G14 sign-off |
+| hold, func, SS, TT and FF | met | +26.8, +16.4, +7.6 ps | G14 sign-off |
+| hold, shift, SS, TT and FF | met | +25.8, +16.4, +7.6 ps | G14 sign-off |
+| skew in each domain, at crossings | 80 ps | clk_d4 68.3 ps over 1,722 sinks, clk_fs/clk_d4 61.6 ps at SS | G14 clock table |
+| utilization, SLVT share | 53% at floorplan, 25% at most | 56.24%, 1.43% of 54,613 cells | G14 |
+| scan | 16 chains, each on one tree | 16 chains, chain 14 432 flops (even) | G14 scan shift |
+| static IR drop, power | 2.5% per rail | 1.13%, 48.6 mW | G14 sign-off |
+| equivalence, LVS | clean | passed, passed | G14 sign-off |
+| DRC and routing | clean | 15 deck markers (M2.S.6, M3.S.6), 70 router markers (corner spacing) | G14 sign-off |
+| Liberty views against the block | within 5 ps, none optimistic | 18,624 figures per corner at SS and FF, none over, optimistic or missing | G14 |
+
 ## Status
+
+Release 1.3 adds the tracking limit flags as a functional ECO (runs E1 to
+E5 and G14). Its database passes every check of sign-off but two: the
+routing check finds 70 corner-spacing markers on M2 and M3 and the deck 15
+at the same places, each between a net that the ECO routed and a held
+neighbour. The ECO routes its nets with every other net held as special
+wiring, to which the router applies no corner spacing. Three attempts
+removed the shorts that the first trials had left (patches of held nets,
+placement clear of held wires, held nets of shorts taken up) but not the
+corner spacing, and taking up the held nets of the markers did not
+converge (run E5). Both checks stand in `signoff/pending` with these
+figures, so release 1.3 is not signed off, and release 1.2 (below) stays
+the signed-off release. Release 1.2 alone is built and signed off as
+described under Use.
 
 Release 1.1 is signed off: run G12 (commit 4be274a) ended in SIGNOFF PASS
 with the own checks and the clock table passing, and the table above
@@ -72,7 +114,7 @@ power-up count of 5, which wrapped (see the specification, RTL freeze).
 Release 1.2 adds the Liberty views written from the block's own port
 timing, late and early per corner, with `dfe_clk` a forwarded clock.
 `make liberty_compare` passed on G12's database at SS and FF (run V3), and
-`signoff/pending` is empty. The release run of sign-off
+`signoff/pending` held no row of release 1.2. The release run of sign-off
 (`signoff run signoff/outflow_dec.toml --release`, run R1) on G12's final
 database ended in SIGNOFF PASS with 29 checks passed, the record among
 them, so release 1.2 is signed off with the figures of G12.
@@ -88,8 +130,11 @@ Open:
 - the Liberty comparison does not judge pin capacitances, and no TT or
   shift-mode view is written; the views rest on typical-only SRAM models
   and are estimates;
-- G12 resumed from G11's stages; no `make signoff` of 4be274a from an
-  empty build folder has been run.
+- release 1.3: the corner-spacing markers above; G14 ran release 1.2 and
+  the ECO in one `make signoff` from an empty build folder, but its clone
+  was moved from commit 60f3ea7 to b82721a before the ECO stages began, so
+  no single commit has been built from start to end; the 1.3 hand-off
+  views were written from a database that is not signed off.
 
 Known notes of a passing run: `signoff run --early` notes that the
 multicycle paths of the snapshot bus (`constraints/func.sdc`, clk_fs to
