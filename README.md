@@ -130,6 +130,13 @@ Open:
 - the Liberty comparison does not judge pin capacitances, and no TT or
   shift-mode view is written; the views rest on typical-only SRAM models
   and are estimates;
+- the limits run of the patched bench checks the one-edge delay through
+  a STATUS read landing in the cycle of a set, which assumes that a load's
+  one-edge delay of a write-back applies to its own stream only and that a
+  read and a write raised at the same clk_reg phase reach the same clk_d4
+  edge; a firmware write or a tracking disable in the step cycle cannot be
+  told from one made earlier at the ports, so those drop cases are
+  checked as a sweep in which both outcomes occur;
 - release 1.3: the corner-spacing markers above; G14 ran release 1.2 and
   the ECO in one `make signoff` from an empty build folder, but its clone
   was moved from commit 60f3ea7 to b82721a before the ECO stages began, so
