@@ -120,3 +120,33 @@ of the markers that touch a routed net:
 
 Each round met new held neighbours, so the markers did not fall, and the
 routing stage was returned to E4's (commit 7d0c8cf).
+
+Two more probes followed run G14, on the same placed stage, with changes
+to the routing session that were not committed, since neither cleared the
+markers. Both were judged with ``--only routing,drc,lvs,frozen,slack``,
+and LVS, frozen and slack passed in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Change to the held wiring
+     - Router markers
+     - Deck markers
+   * - G14 (E4's scripts)
+     - none
+     - 70 (M2 29, M3 41)
+     - 15
+   * - E6
+     - held segments on M2 and M3 20 nm longer at each end
+     - 27 (M2 8, M3 19)
+     - 8
+   * - E7
+     - as E6, and held via pads and patches on M2 and M3 20 nm longer
+       along their length; supply nets never taken up
+     - 43 (M2 11, M3 31, M4 1)
+     - 7
+
+E7 routed in two rounds (17 violations and 4 held nets taken up in the
+first). Lengthening the held shapes moves the markers rather than removing
+them, since a corner of a new wire can still meet the side of a held one.

@@ -30,3 +30,5 @@ E3,92799c9,"E2 with the held nets' patches",24,,,187.218 x 116.910,,,,,,0,"LVS 1
 E4,b82721a,"E3 with new cells placed clear of M1 and M2 shapes",24,54613,,187.218 x 116.910,78.8,0,7.6,,,0,"LVS clean; 70 router and 15 deck corner-spacing markers","routed in one round with no held net taken up"
 E5,fece5b9,"E4 with the stage checked and held nets of its markers taken up",24,,,187.218 x 116.910,,,,,,,"73, 69, 78 markers in three rounds","did not converge; the stage returned to E4's rounds"
 G14,60f3ea7 to b82721a,"make signoff of release 1.2 and its ECO from an empty build folder",24,54613,56.24,187.218 x 116.910,78.8,0,7.6,3544.0,7.6,0,"ECO: LVS clean; 70 router and 15 deck corner-spacing markers","1.2: SIGNOFF PASS, 28 passed, own checks met; ECO: SIGNOFF FAIL, 27 passed, routing and drc failed; 89 cells added, 20 removed, 226 nets rerouted; ECO views' Liberty comparison passed; own checks and clock table met on the ECO database"
+E6,5613189 with an uncommitted change,"probe: held M2 and M3 segments 20 nm longer",24,,,187.218 x 116.910,78.8,0,7.6,,,0,"LVS clean; 27 router and 8 deck corner-spacing markers","not committed"
+E7,5613189 with an uncommitted change,"probe: as E6 with held via pads and patches longer",24,,,187.218 x 116.910,78.8,0,7.6,,,0,"LVS clean; 43 router and 7 deck markers","not committed"

@@ -90,7 +90,9 @@ wiring, to which the router applies no corner spacing. Three attempts
 removed the shorts that the first trials had left (patches of held nets,
 placement clear of held wires, held nets of shorts taken up) but not the
 corner spacing, and taking up the held nets of the markers did not
-converge (run E5). Both checks stand in `signoff/pending` with these
+converge (run E5); two probes that drew the held wires longer by the
+corner spacing left 27 and 43 router markers (runs E6 and E7, not
+committed). Both checks stand in `signoff/pending` with these
 figures, so release 1.3 is not signed off, and release 1.2 (below) stays
 the signed-off release. Release 1.2 alone is built and signed off as
 described under Use.
@@ -174,13 +176,16 @@ built-in `read_slang`; OpenROAD; KLayout in batch mode (GDS); Verilator 5;
 Icarus Verilog; Python 3; tclsh; GNU make, patch and taskset.
 
 The test command is `make check`, which `.ci/run` calls. It runs signoff's
-lock, design, bench, coverage and mutants checks, the flow through
-placement, the floorplan check on the stitched placement and on a copy with
-a macro turned by 90 degrees (which must fail), `signoff run --early` on the
-stitched placement, and the project's own checks on the placement. It takes
-about 15 minutes on seven processors, and OpenROAD runs four threads there.
+lock, design, bench, coverage and mutants checks, the same checks but
+coverage of the ECO configuration on the patched copy (`make eco_function`),
+the flow through placement, the floorplan check on the stitched placement
+and on a copy with a macro turned by 90 degrees (which must fail),
+`signoff run --early` on the stitched placement, and the project's own
+checks on the placement. It took about 13 minutes on 14 processors for
+commit 2a55d51 in a clean clone with an empty home folder, and OpenROAD
+runs four threads there.
 A check's bad input prints the misses that it finds and then a line saying
-that it was rejected, as it must be. Both signoff runs end in
+that it was rejected, as it must be. The signoff runs end in
 SIGNOFF PARTIAL, because they run only some checks, and the lock check
 reports N/A in a checkout that has no locked reference beside it
 (`signoff/outflow_dec.limits.toml` is the project's copy of the locked
