@@ -6,7 +6,7 @@ CLOCK_TABLE_RUN=G14 BACKEND_CPUS=7-14`` in a clean clone of commit 60f3ea7
 with an empty build folder. It took 2 hours 16 minutes. While release
 1.2's stages ran, and before any ECO stage had started, the clone was
 moved to commit b82721a, whose ECO scripts are those of the trials E3 and
-E4 (see Runs E1 to E4). Those commits change nothing that release 1.2's
+E4 (see Runs E1 to E5). Those commits change nothing that release 1.2's
 stages read. Make kept the ECO rules of 60f3ea7, which differ from
 b82721a's only in listing two more inputs of the route stage, so the ECO
 stages ran the scripts of b82721a, and the ECO scripts of the final
