@@ -1,7 +1,3 @@
-# detailed route iterations of the routing session; a route that still shorts after these takes up the
-# held nets in the shorts
-set eco_route_iterations 6
-
 # delay cell of the hold repair of changed paths
 set hold_buffer BUFx2_ASAP7_75t_L
 

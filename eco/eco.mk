@@ -19,7 +19,7 @@ FUNC_ECO_REROUTE_DB := $(FUNC_ECO_LAYOUT)/7_7_route.odb
 FUNC_ECO_FINAL_DB := $(FUNC_ECO_LAYOUT)/7_final.odb
 FUNC_ECO_FINAL_GDS := $(FUNC_ECO_LAYOUT)/7_final.gds
 FUNC_ECO_SCRIPTS := eco/common.tcl $(ROUTE_SETUP)
-FUNC_ECO_ROUTE_SCRIPTS := eco/route.tcl eco/route_nets.tcl eco/route_splice.py eco/route_patches.py eco/route_load.tcl
+FUNC_ECO_ROUTE_SCRIPTS := eco/route.tcl
 FUNC_ECO_SESSION := BUILD_DIR=$(FUNC_ECO_LAYOUT) $(BACKEND_OPENROAD)
 
 FUNC_ECO_VIEWS := $(FUNC_ECO_DIR)/views
