@@ -207,18 +207,35 @@ foreach inst $chain {
     set enable [[$inst findITerm SE] getNet]
   }
 }
-set net [[[lindex $chain 0] findITerm SI] getNet]
-foreach inst $chain {
-  set input [$inst findITerm SI]
-  if {[$input getNet] ne $net} {
-    if {[$input getNet] ne "NULL"} {
-      lappend changed_nets [[$input getNet] getName]
+# the first new flop of a link takes the net that reached the next released member's scan input, so that
+# a released hold buffer on the link stays in it, each further one takes the output of the one before,
+# and the next released member takes the last one's; released links without new flops keep their nets
+set sources {}
+for {set position 1} {$position < [llength $chain]} {incr position} {
+  set inst [lindex $chain $position]
+  set previous [lindex $chain [expr {$position - 1}]]
+  if {[lsearch -exact $new_flops $inst] >= 0} {
+    if {[lsearch -exact $new_flops $previous] >= 0} {
+      dict set sources $inst [[$previous findITerm QN] getNet]
+    } else {
+      set next $position
+      while {[lsearch -exact $new_flops [lindex $chain $next]] >= 0} {
+        incr next
+      }
+      dict set sources $inst [[[lindex $chain $next] findITerm SI] getNet]
     }
-    $input disconnect
-    $input connect $net
-    lappend changed_nets [$net getName]
+  } elseif {[lsearch -exact $new_flops $previous] >= 0} {
+    dict set sources $inst [[$previous findITerm QN] getNet]
   }
-  set net [[$inst findITerm QN] getNet]
+}
+dict for {inst net} $sources {
+  set input [$inst findITerm SI]
+  if {[$input getNet] ne "NULL"} {
+    lappend changed_nets [[$input getNet] getName]
+  }
+  $input disconnect
+  $input connect $net
+  lappend changed_nets [$net getName]
 }
 
 # the chain table and order, released rows kept
