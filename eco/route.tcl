@@ -50,8 +50,8 @@ foreach net [$block getNets] {
     continue
   }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    # a net of one pin has nothing to route, and the detailed route stops on its guides (DRT-0222): the
-    # outputs of seven released hold buffers whose scan input loads the new flops took
+    # a net of one pin has nothing to route, and the detailed route stops on its guides (DRT-0222); run
+    # E8 met seven, the outputs of released hold buffers whose loads an earlier scan stitch had taken
     $net clearGuides
     incr single
   } elseif {[guides_miss_pin $net]} {
