@@ -23,6 +23,15 @@ foreach name $names {
     fail "changed net $name not found"
   }
 }
+if {[llength $names] == 0} {
+  # no repair session changed a net, so the stage is its input
+  puts "nets to route: 0"
+  write_lines $build_dir/$output.routed {}
+  file copy -force $build_dir/$input.nets $build_dir/$output.nets
+  file copy -force $build_dir/$input.cells $build_dir/$output.cells
+  write_stage $output
+  exit
+}
 
 # a held net whose stored guides miss one of its pins gets guides anew from the incremental route too,
 # and keeps its wires
