@@ -175,9 +175,11 @@ design, across normal operation, limits, mode changes and the ECO's budgets.
        rerouted against a target of 1,200, and the clock wires would move
        after the clock table was judged.
      - high
-     - The ECO routes only the nets that it creates or changes, in a
-       session of its own in which every other net is held as special
-       wiring.
+     - The ECO takes up only the nets that it creates or changes and
+       routes them with the router's incremental route, every other net
+       keeping its wires and guides, so that the router applies every rule
+       between old and new wiring. A session that held the other nets as
+       special wiring left corner-spacing markers (run G14).
      - ``nets_rerouted`` of sign-off's frozen check, and the clock table,
        on the ECO database
    * - ECO-R2
@@ -211,6 +213,17 @@ design, across normal operation, limits, mode changes and the ECO's budgets.
      - All new flops join one clk_d4 chain, and the ECO writes its own
        chain table.
      - the scan shift simulation on the ECO netlist
+   * - ECO-R6
+     - Stitching the new flops in by connecting every scan input of the
+       chain to the output of the member before bypasses the hold buffers
+       that the released flow put on the chain's links, and leaves them
+       without a load (seven on chain 14, found in run E8).
+     - medium
+     - Only the links that take new flops change: the first new flop takes
+       the net that reached the next released member, through its hold
+       buffer, and that member takes the last new flop's output.
+     - shift-mode hold of sign-off's slack check, and the scan shift
+       simulation on the ECO netlist
 
 The same reading found these parts sound: the set conditions against the
 step conditions of retune, a set against a clear in one cycle, the flags'

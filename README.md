@@ -265,15 +265,23 @@ anything. The placement stage (`7_2_place`) places the new cells beside
 their unit with every other cell locked and clear of every net's M1 and
 M2 shapes, hangs the new flops on the nearest clk_d4 leaf with no clock
 gate above it, stitches them into the clk_d4 chain that passes nearest,
-and writes its own `scan_chains.tsv` and `scan_order.txt`. The routing
-stage (`7_3_route`) routes only the nets that the ECO created or changed,
-in a session where every other net is held as special wiring, and takes
-up a held net only where a violation against it remains, never a clock
-net. Three repair sessions judge the changed paths on extracted
-parasitics (setup at SS, hold at FF in both modes) and add a buffer in
-front of a changed endpoint within 8 ps of a hold miss; the second routing
-stage (`7_7_route`) routes the nets of those buffers, and `7_final` is
-streamed as the released flow streams. Release 1.2 alone is built with
+changing only the links that take them so that the released hold buffers
+on the chain stay, and writes its own `scan_chains.tsv` and
+`scan_order.txt`. The routing stage (`7_3_route`) takes up the nets that
+the ECO created or changed and routes them with the router's incremental
+route on the database: every other net keeps its wires and guides, the
+changed nets get guides from an incremental global route (a net that an
+earlier stage created is made again under its name, since the
+incremental route takes up only nets that it knows), `pin_access`
+computes access points for every pin, and the detailed route runs to its
+end and must leave no violation. Its first pass works over the whole
+block, so some held nets get new wiring too, which counts against the
+ECO's target of rerouted nets. Three repair sessions judge the changed
+paths on extracted parasitics (setup at SS, hold at FF in both modes) and
+add a buffer in front of a changed endpoint within 8 ps of a hold miss;
+the second routing stage (`7_7_route`) routes the nets of those buffers
+the same way, or takes its input as it stands when there are none, and
+`7_final` is streamed as the released flow streams. Release 1.2 alone is built with
 `make finish views` and signed off with
 `signoff run signoff/outflow_dec.toml`.
 
