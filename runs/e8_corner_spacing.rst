@@ -127,8 +127,16 @@ net stayed held. Blockages only accumulate.
    repair round 5: 20 nets taken up, 3 of them held, 129 blockages
    repair round 6: 25 violations of routed nets, 14 routed nets in them
    repair round 6: 14 nets taken up, 0 of them held, 143 blockages
+   repair round 7: 16 violations of routed nets, 14 routed nets in them
+   repair round 7: 14 nets taken up, 0 of them held, 146 blockages
+   repair round 8: 10 violations of routed nets, 11 routed nets in them
+   repair round 8: 11 nets taken up, 1 of them held, 146 blockages
+   repair round 9: 16 violations of routed nets, 16 routed nets in them
+   WARNING: routing violations of 16 routed nets left after 8 repair rounds
 
-The rounds did not converge. A blockage keeps the net that it was placed
+After the eighth round 16 violations of routed nets were left (the
+checker's report over the area held 14 corner-spacing markers), and 12
+held nets had been taken up after all. The rounds did not converge. A blockage keeps the net that it was placed
 for off the held corner, but the routing session still applies no corner
 spacing to held wiring, so each rerouted net meets other held corners;
 and a blockage also bars a routed wire from passing along the
@@ -218,8 +226,8 @@ Summary
      - not run
      - 595 nets with other wiring than 1.2's DEF
    * - E9
-     - blockages at the markers, six rounds
-     - 25 left after round 6, not converging
+     - blockages at the markers, eight rounds
+     - 16 violations of routed nets left, not converging
      - not run
      - not counted
    * - E10

@@ -33,5 +33,5 @@ G14,60f3ea7 to b82721a,"make signoff of release 1.2 and its ECO from an empty bu
 E6,5613189 with an uncommitted change,"probe: held M2 and M3 segments 20 nm longer",24,,,187.218 x 116.910,78.8,0,7.6,,,0,"LVS clean; 27 router and 8 deck corner-spacing markers","not committed"
 E7,5613189 with an uncommitted change,"probe: as E6 with held via pads and patches longer",24,,,187.218 x 116.910,78.8,0,7.6,,,0,"LVS clean; 43 router and 7 deck markers","not committed"
 E8,1a1b565 with an uncommitted routing stage (committed as 8f443df),"probe: the router's incremental route on G14's placed ECO stage",24,,,187.218 x 116.910,,,,,,,"router: 0 violations after five passes (1361 in the first)","595 nets with other wiring than 1.2's DEF, 392 of them outside the ECO's list; 7 one-pin nets of bypassed hold buffers"
-E9,1a1b565 with an uncommitted change,"probe: G14's routing session and rounds of blockages at the markers, held nets kept",24,,,187.218 x 116.910,,,,,,,"73, 46, 23, 35, 23, 25 violations of routed nets in six rounds","did not converge; pins beside held corners left without access"
+E9,1a1b565 with an uncommitted change,"probe: G14's routing session and rounds of blockages at the markers, held nets kept",24,,,187.218 x 116.910,,,,,,,"73, 46, 23, 35, 23, 25, 16, 10 violations of routed nets in eight rounds, 16 left","did not converge; pins beside held corners left without access"
 E10,7d8fc12 to b50c66b; 7_7_route and 7_final from 85d2a28,"make eco_layout on G14's database of 1.2, judged with --only routing,drc,lvs,frozen,slack",24,54610,,187.218 x 116.910,78.5,0,9.5,3544.1,9.8,,"router and deck clean; LVS clean","86 cells added, 20 removed, 598 nets rerouted; routing and drc failed only on their pending rows"
