@@ -198,7 +198,17 @@ Sign-off's ``--only routing,drc,lvs,frozen,slack``:
            fail pending/*: nothing fails under the pending row outflow_dec_eco:drc: remove the row
 
 No router or deck marker was left; the two checks failed only on their
-pending rows, which were then taken out (commit 2e9960d). The figures of
+pending rows, which were then taken out (commit 2e9960d).
+
+The router's first pass also gives held nets other wiring. Against the
+DEF of release 1.2, the routing stage's database had 583 nets with other
+wiring, 394 of them outside the ECO's list, and 280 of the block's 1,408
+clock nets among them (the clk_fs trunk and tree nets with their
+non-default rules too). The two of them read (``clk_fs_trunk_015479`` and
+``clknet_0__10528_``) had other via positions and stubs along the same
+path; the cells and pins of the tree are unchanged, as the frozen check's
+clock tree item shows. The clock table of the release run judges the clocks on the
+ECO database. The figures of
 that run: 86 cells added, 20 removed, none moved or resized, 598 nets
 rerouted (G14: 226); setup +78.5, +298.5 and +346.4 ps in func mode at SS,
 TT and FF; hold +27.0, +16.7 and +9.5 ps in func mode and +25.9, +16.7 and
