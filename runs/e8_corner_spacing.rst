@@ -205,8 +205,8 @@ DEF of release 1.2, the routing stage's database had 583 nets with other
 wiring, 394 of them outside the ECO's list, and 280 of the block's 1,408
 clock nets among them (the clk_fs trunk and tree nets with their
 non-default rules too). The two of them read (``clk_fs_trunk_015479`` and
-``clknet_0__10528_``) had other via positions and stubs along the same
-path; the cells and pins of the tree are unchanged, as the frozen check's
+``clknet_0__10528_``) had other via positions and stub segments; the
+cells and pins of the tree are unchanged, as the frozen check's
 clock tree item shows. The clock table of the release run judges the clocks on the
 ECO database. The figures of
 that run: 86 cells added, 20 removed, none moved or resized, 598 nets
