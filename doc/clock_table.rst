@@ -4,7 +4,7 @@ Outflow-DEC Clock Table
 
 This page holds the measured insertion delay and skew of every clock of the block, at each crossing
 between clocks and against each set_max_delay bound, as written by ``make clock_table`` in run
-``G14``.
+``G15``.
 
 Latency is counted from the clock port to a register clock pin, midway between early and late
 arrival, and skew is the spread of the latencies in a row. A crossing row holds the registers of
@@ -29,153 +29,153 @@ The SS figures are taken at 0.63 V and 100 C from ``6_final.odb``, with parasiti
      - Verdict
    * - clk_fs
      - 3497
-     - 262.5
-     - 333.3
-     - 294.3
-     - 70.8
+     - 261.6
+     - 332.1
+     - 294.0
+     - 70.5
      - latency 350, skew 80
      - ok
    * - clk_d2
      - 547
-     - 298.7
-     - 304.8
-     - 302.0
+     - 298.3
+     - 304.4
+     - 301.7
      - 6.1
      - latency 420, working 390, skew 80
      - ok
    * - clk_d4
      - 1722
      - 306.6
-     - 374.9
-     - 338.6
-     - 68.3
+     - 374.4
+     - 338.2
+     - 67.9
      - latency 420, working 390, skew 80
      - ok
    * - clk_reg
      - 93
-     - 170.5
-     - 234.0
-     - 197.3
-     - 63.5
+     - 169.4
+     - 233.5
+     - 196.5
+     - 64.1
      - skew 80
      - ok
    * - dfe_clk port
      - 1
-     - 335.4
-     - 335.4
-     - 335.4
+     - 334.6
+     - 334.6
+     - 334.6
      - -
      - latency 420, working 390
      - ok
    * - dfe_clk/clk_d4
      - 38
-     - 335.0
-     - 337.4
-     - 336.2
+     - 334.3
+     - 336.6
+     - 335.4
      - 2.3
      - skew 80
      - ok
    * - clk_d4 side
      - 37
-     - 335.0
-     - 337.4
-     - 336.2
+     - 334.3
+     - 336.6
+     - 335.5
      - 2.3
      - -
      - -
    * - clk_fs/clk_d2
      - 138
-     - 277.1
-     - 313.7
-     - 293.6
-     - 36.5
+     - 276.8
+     - 313.5
+     - 293.3
+     - 36.7
      - skew 80, lead 60
      - ok (lead 25.4)
    * - clk_fs side
      - 69
-     - 277.1
-     - 313.7
-     - 284.7
-     - 36.5
+     - 276.8
+     - 313.5
+     - 284.5
+     - 36.7
      - -
      - -
    * - clk_d2 side
      - 69
-     - 300.5
-     - 304.8
-     - 302.5
+     - 300.1
+     - 304.4
+     - 302.2
      - 4.3
      - -
      - -
    * - clk_fs/clk_d4
      - 1160
-     - 313.3
-     - 374.9
-     - 325.9
-     - 61.6
+     - 312.2
+     - 374.4
+     - 325.4
+     - 62.3
      - skew 80, lead 60
-     - ok (lead 25.6)
+     - ok (lead 26.7)
    * - clk_fs side
      - 773
-     - 313.3
-     - 333.3
-     - 319.4
-     - 20.1
+     - 312.2
+     - 332.1
+     - 318.6
+     - 19.9
      - -
      - -
    * - clk_d4 side
      - 387
-     - 320.2
-     - 374.9
+     - 321.3
+     - 374.4
      - 338.8
-     - 54.7
+     - 53.1
      - -
      - -
    * - clk_d2/clk_d4
      - 144
-     - 299.6
-     - 338.8
-     - 318.7
-     - 39.2
+     - 299.5
+     - 338.1
+     - 318.3
+     - 38.6
      - skew 80
      - ok
    * - clk_d2 side
      - 72
-     - 299.6
-     - 302.5
-     - 301.3
+     - 299.5
+     - 302.4
+     - 301.1
      - 2.9
      - -
      - -
    * - clk_d4 side
      - 72
-     - 333.9
-     - 338.8
-     - 336.2
-     - 4.9
+     - 333.1
+     - 338.1
+     - 335.4
+     - 5.0
      - -
      - -
    * - clk_d4 to clk_reg data
      - 32
      - 139.2
      - 180.4
-     - 156.9
+     - 157.0
      - -
      - bound 3616.9
      - ok
    * - clk_d4 to clk_reg synchronizer
      - 2
      - 152.6
-     - 153.9
+     - 154.0
      - 153.3
      - -
      - bound 3616.9
      - ok
    * - clk_reg to clk_d4 data
      - 45
-     - 186.9
-     - 364.5
-     - 260.7
+     - 187.3
+     - 364.4
+     - 260.9
      - -
      - bound 3616.9
      - ok
@@ -189,9 +189,9 @@ The SS figures are taken at 0.63 V and 100 C from ``6_final.odb``, with parasiti
      - ok
    * - rst_fs_n to clk_fs synchronizer
      - 1
-     - 72.9
-     - 72.9
-     - 72.9
+     - 72.8
+     - 72.8
+     - 72.8
      - -
      - bound 3616.9
      - ok
@@ -222,143 +222,143 @@ The FF figures are taken at 0.77 V and 0 C from ``6_final.odb``, with parasitics
      - Verdict
    * - clk_fs
      - 3497
-     - 167.9
-     - 210.5
-     - 188.4
-     - 42.5
+     - 167.2
+     - 210.2
+     - 188.0
+     - 42.9
      - latency 350, skew 80
      - ok
    * - clk_d2
      - 547
-     - 187.2
-     - 191.2
-     - 189.1
-     - 4.0
+     - 186.9
+     - 191.0
+     - 188.9
+     - 4.1
      - latency 420, working 390, skew 80
      - ok
    * - clk_d4
      - 1722
      - 194.5
-     - 243.9
-     - 220.5
-     - 49.3
+     - 243.4
+     - 220.2
+     - 49.0
      - latency 420, working 390, skew 80
      - ok
    * - clk_reg
      - 93
-     - 99.5
-     - 137.6
-     - 115.1
-     - 38.1
+     - 98.7
+     - 137.5
+     - 114.7
+     - 38.7
      - skew 80
      - ok
    * - dfe_clk port
      - 1
-     - 204.1
-     - 204.1
-     - 204.1
+     - 203.3
+     - 203.3
+     - 203.3
      - -
      - latency 420, working 390
      - ok
    * - dfe_clk/clk_d4
      - 38
-     - 204.1
-     - 222.9
-     - 221.4
-     - 18.9
+     - 203.3
+     - 222.4
+     - 220.8
+     - 19.1
      - skew 80
      - ok
    * - clk_d4 side
      - 37
-     - 220.7
-     - 222.9
-     - 221.9
+     - 220.1
+     - 222.4
+     - 221.3
      - 2.2
      - -
      - -
    * - clk_fs/clk_d2
      - 138
-     - 179.2
-     - 201.2
-     - 186.5
-     - 21.9
+     - 178.9
+     - 200.9
+     - 186.3
+     - 22.0
      - skew 80, lead 60
      - ok (lead 10.4)
    * - clk_fs side
      - 69
-     - 179.2
-     - 201.2
-     - 183.5
-     - 21.9
+     - 178.9
+     - 200.9
+     - 183.3
+     - 22.0
      - -
      - -
    * - clk_d2 side
      - 69
-     - 188.2
-     - 191.2
-     - 189.6
+     - 187.9
+     - 191.0
+     - 189.3
      - 3.1
      - -
      - -
    * - clk_fs/clk_d4
      - 1160
-     - 197.3
-     - 243.9
-     - 207.5
-     - 46.6
+     - 196.4
+     - 243.4
+     - 207.1
+     - 47.0
      - skew 80, lead 60
-     - ok (lead 21.2)
+     - ok (lead 22.0)
    * - clk_fs side
      - 773
-     - 197.3
-     - 210.5
-     - 202.1
-     - 13.2
+     - 196.4
+     - 210.2
+     - 201.5
+     - 13.7
      - -
      - -
    * - clk_d4 side
      - 387
-     - 203.5
-     - 243.9
+     - 204.1
+     - 243.4
      - 218.4
-     - 40.3
+     - 39.3
      - -
      - -
    * - clk_d2/clk_d4
      - 144
-     - 187.2
-     - 224.4
-     - 205.2
-     - 37.2
+     - 187.1
+     - 223.8
+     - 204.9
+     - 36.7
      - skew 80
      - ok
    * - clk_d2 side
      - 72
-     - 187.2
+     - 187.1
      - 189.6
      - 188.5
-     - 2.4
+     - 2.5
      - -
      - -
    * - clk_d4 side
      - 72
-     - 220.2
-     - 224.4
-     - 221.9
+     - 219.6
+     - 223.8
+     - 221.3
      - 4.2
      - -
      - -
    * - clk_d4 to clk_reg data
      - 32
      - 72.0
-     - 90.5
+     - 90.7
      - 80.6
      - -
      - bound 3616.9
      - ok
    * - clk_d4 to clk_reg synchronizer
      - 2
-     - 73.7
+     - 73.6
      - 75.0
      - 74.3
      - -
@@ -366,9 +366,9 @@ The FF figures are taken at 0.77 V and 0 C from ``6_final.odb``, with parasitics
      - ok
    * - clk_reg to clk_d4 data
      - 45
-     - 92.1
+     - 92.3
      - 180.9
-     - 125.2
+     - 125.3
      - -
      - bound 3616.9
      - ok

@@ -512,10 +512,12 @@ and out (see `Port budgets`_).
 The scan flops have only an inverted output, so a chain inverts its data
 once per flop. The table is taken from ``build/outflow_dec/scan_chains.tsv``,
 which the scan stitch of the flow writes, and its lengths are those of runs
-F2 to G3 and of runs G12 to G14. The order of the flops is in ``build/outflow_dec/scan_order.txt``.
+F2 to G3 and of runs G12 to G15. The order of the flops is in ``build/outflow_dec/scan_order.txt``.
 Release 1.3 adds its 8 new flops to chain 14, which then holds 432 flops
-with an even number of inversions; the ECO writes its own table and order
-to ``build/eco/layout/scan_chains.tsv`` and ``scan_order.txt`` (run G14).
+with an even number of inversions; only the links that take new flops
+change, and the released hold buffers on the chain's links stay. The ECO
+writes its own table and order to ``build/eco/layout/scan_chains.tsv`` and
+``scan_order.txt`` (run G15).
 
 .. list-table::
    :header-rows: 1
@@ -554,10 +556,14 @@ Its only change at the interface is bits 23:20 of STATUS, the tracking
 limit flags (see Outflow-DEC Interface, section Register map), and its only
 change at test is the length of scan chain 14 (see `Scan`_). Its hand-off
 views are written from the ECO database to ``build/eco/views/`` under the
-same file names as below (``make eco_views``). Release 1.3 is not signed
-off: sign-off of the ECO database in run G14 found 70 routing and 15 deck
-corner-spacing markers, and every other check passed. The Liberty views of
-the ECO database passed their comparison at SS and FF in run G14.
+same file names as below (``make eco_views``). Release 1.3 is signed off:
+in run G15 (commit 2e9960d) sign-off of the ECO database ended in SIGNOFF
+PASS and its release run passed, and the Liberty views of the ECO database
+passed their comparison at SS and FF. The ECO's router gave 280 of the
+block's 1,408 clock nets and 114 other held nets other wiring than in
+release 1.2, with the same cells and pins; the clock table of the ECO
+database (Outflow-DEC Clock Table, run G15) met every target, with clk_d4
+at 67.9 ps of skew over 1,722 sinks and clk_fs/clk_d4 at 62.3 ps at SS.
 
 
 Hand-off views

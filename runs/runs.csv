@@ -35,3 +35,5 @@ E7,5613189 with an uncommitted change,"probe: as E6 with held via pads and patch
 E8,1a1b565 with an uncommitted routing stage (committed as 8f443df),"probe: the router's incremental route on G14's placed ECO stage",24,,,187.218 x 116.910,,,,,,,"router: 0 violations after five passes (1361 in the first)","595 nets with other wiring than 1.2's DEF, 392 of them outside the ECO's list; 7 one-pin nets of bypassed hold buffers"
 E9,1a1b565 with an uncommitted change,"probe: G14's routing session and rounds of blockages at the markers, held nets kept",24,,,187.218 x 116.910,,,,,,,"73, 46, 23, 35, 23, 25, 16, 10 violations of routed nets in eight rounds, 16 left","did not converge; pins beside held corners left without access"
 E10,7d8fc12 to b50c66b; 7_7_route and 7_final from 85d2a28,"make eco_layout on G14's database of 1.2, judged with --only routing,drc,lvs,frozen,slack",24,54610,,187.218 x 116.910,78.5,0,9.5,3544.1,9.8,,"router and deck clean; LVS clean","86 cells added, 20 removed, 598 nets rerouted; routing and drc failed only on their pending rows"
+G15,2e9960d,"make signoff of release 1.2 and its ECO from an empty build folder, one commit",24,54610,56.24,187.218 x 116.910,78.5,0,9.5,3544.1,9.8,0,"routing, deck and LVS clean in both","1.2: SIGNOFF PASS, 28 passed; ECO: SIGNOFF PASS, 29 passed; 86 cells added, 20 removed, 598 nets rerouted; own checks, clock tables and Liberty comparison met; 156 min"
+R2,2e9960d,"signoff --release of the ECO configuration on G15",24,54610,56.24,187.218 x 116.910,78.5,0,9.5,3544.1,9.8,0,"routing, deck and LVS clean","SIGNOFF PASS, 30 passed with record; release 1.3"

@@ -21,17 +21,17 @@ outflow_dec_eco,bench_cycles,37828
 outflow_dec_eco,bench_output_rate_pct,100
 outflow_dec_eco,bench_stimulus_end_ns,16728.1
 outflow_dec_eco,bench_stimulus_start_ns,12966.5
-outflow_dec_eco,cell_area_um2,7690.35
+outflow_dec_eco,cell_area_um2,7690.13
 outflow_dec_eco,core_area_um2,21887.7
 outflow_dec_eco,die_area_um2,22549.2
 outflow_dec_eco,excepted_endpoints,552
 outflow_dec_eco,exceptions,22
-outflow_dec_eco,hold_slack_ns,0.007618
+outflow_dec_eco,hold_slack_ns,0.009499
 outflow_dec_eco,max_delays_ns,3.6169
 outflow_dec_eco,multicycles,7
 outflow_dec_eco,period_ns,0.904225
-outflow_dec_eco,power_mw,48.6002
-outflow_dec_eco,setup_slack_ns,0.078769
+outflow_dec_eco,power_mw,48.6004
+outflow_dec_eco,setup_slack_ns,0.078459
 outflow_dec_eco,synth_cells,49633
 outflow_dec_eco,timed_endpoints,26668
-outflow_dec_eco,wire_length_um,388675
+outflow_dec_eco,wire_length_um,388705

@@ -17,13 +17,11 @@ lives in `eco/` as patches to a copy of the sources and as a scripted ECO
 stage on 1.2's routed database, with its own sign-off configuration
 `signoff/outflow_dec_eco.toml`. The hand-off of release 1.3 is the ECO
 database and the views written from it (`build/eco/views/`). Release 1.3
-is not signed off: its routing and deck checks find corner-spacing
-markers at the ECO's new wires (see Status), and release 1.2 stays the
-signed-off release.
+is signed off (run G15, commit 2e9960d, see Status).
 
 ![Routed block, run G12: lag arrays red, capture orange, post-filters yellow, decimators green and blue, banks magenta beside the grey macros, retune teal, clock buffers black](runs/g12_final.png)
 
-![Run G14: release 1.2 (left) and its ECO of release 1.3 (right), cells faded by unit, the ECO's 89 new cells as green marks](runs/g14_eco.png)
+![Run G15: release 1.2 (left) and its ECO of release 1.3 (right), cells faded by unit, the ECO's 86 new cells as green marks](runs/g15_eco.png)
 
 ## Targets and results
 
@@ -32,9 +30,9 @@ of commit 4be274a whose build resumed from run G11's stages (a `make
 signoff` from an empty build folder on commit 2851b70) at the repair on the
 routed database, at the SS corner with 5% OCV unless a row says otherwise.
 Sign-off ended in SIGNOFF PASS, and the project's own checks and clock
-table met every target. Runs G13 (commit 4fe7709) and G14 (commit 60f3ea7,
-moved to b82721a before its ECO stages) rebuilt release 1.2 from an empty
-build folder with every figure equal.
+table met every target. Runs G13 (commit 4fe7709), G14 (commit 60f3ea7,
+moved to b82721a before its ECO stages) and G15 (commit 2e9960d) rebuilt
+release 1.2 from an empty build folder with every figure equal.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -58,44 +56,46 @@ build folder with every figure equal.
 | coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches | G12 sign-off |
 | Liberty views against the block | within 5 ps, none optimistic | 18,624 figures per corner at SS and FF, worst 4.13 ps, none optimistic or missing | V3 |
 
-The ECO of release 1.3 on that database, from run G14 (commit b82721a's
-ECO scripts, which are the final commit's), at SS with 5% OCV unless a row
-says otherwise. Sign-off ended in SIGNOFF FAIL with 27 checks passed and
-the routing and deck checks failed, both listed in `signoff/pending`.
+The ECO of release 1.3 on that database, from run G15 (commit 2e9960d,
+one `make signoff` from an empty build folder), at SS with 5% OCV unless a
+row says otherwise. Sign-off ended in SIGNOFF PASS with 29 checks passed,
+and its release run (R2) passed too.
 
 | Target | Specification | Measured, ECO | Run |
 |---|---|---|---|
-| cells added, removed | 150, 50 at most | 89, 20 (none moved or resized) | G14 sign-off |
-| nets rerouted | 1,200 at most | 226 | G14 sign-off |
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | passed, 28 exceptions (20 removed gates, 8 new clock sinks) | G14 sign-off |
-| setup, func, SS, TT and FF | met | +78.8, +299.0, +346.8 ps | G14 sign-off |
-| hold, func, SS, TT and FF | met | +26.8, +16.4, +7.6 ps | G14 sign-off |
-| hold, shift, SS, TT and FF | met | +25.8, +16.4, +7.6 ps | G14 sign-off |
-| skew in each domain, at crossings | 80 ps | clk_d4 68.3 ps over 1,722 sinks, clk_fs/clk_d4 61.6 ps at SS | G14 clock table |
-| utilization, SLVT share | 53% at floorplan, 25% at most | 56.24%, 1.43% of 54,613 cells | G14 |
-| scan | 16 chains, each on one tree | 16 chains, chain 14 432 flops (even) | G14 scan shift |
-| static IR drop, power | 2.5% per rail | 1.13%, 48.6 mW | G14 sign-off |
-| equivalence, LVS | clean | passed, passed | G14 sign-off |
-| DRC and routing | clean | 15 deck markers (M2.S.6, M3.S.6), 70 router markers (corner spacing) | G14 sign-off |
-| Liberty views against the block | within 5 ps, none optimistic | 18,624 figures per corner at SS and FF, none over, optimistic or missing | G14 |
+| cells added, removed | 150, 50 at most | 86, 20 (none moved or resized) | G15 sign-off |
+| nets rerouted | 1,200 at most | 598 | G15 sign-off |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | passed, 28 exceptions (20 removed gates, 8 new clock sinks) | G15 sign-off |
+| setup, func, SS, TT and FF | met | +78.5, +298.5, +346.4 ps | G15 sign-off |
+| hold, func, SS, TT and FF | met | +27.0, +16.7, +9.5 ps | G15 sign-off |
+| hold, shift, SS, TT and FF | met | +25.9, +16.7, +9.8 ps | G15 sign-off |
+| skew in each domain, at crossings | 80 ps | clk_fs 70.5, clk_d4 67.9 ps over 1,722 sinks; clk_fs/clk_d4 62.3, clk_d2/clk_d4 38.6 ps at SS | G15 clock table |
+| utilization, SLVT share | 53% at floorplan, 25% at most | 56.24%, 1.43% of 54,610 cells | G15 |
+| scan | 16 chains, each on one tree | 16 chains, 5,845 flops, chain 14 432 flops (even) | G15 scan shift |
+| static IR drop, power | 2.5% per rail | 1.13%, 48.6 mW | G15 sign-off |
+| equivalence, LVS | clean | passed, passed | G15 sign-off |
+| DRC and routing | clean | clean (router 0; the deck's 19,913 markers lie in rules that stock blocks break and are not judged) | G15 sign-off |
+| Liberty views against the block | within 5 ps, none optimistic | 18,624 figures per corner at SS and FF, none over, optimistic or missing | G15 |
 
 ## Status
 
-Release 1.3 adds the tracking limit flags as a functional ECO (runs E1 to
-E5 and G14). Its database passes every check of sign-off but two: the
-routing check finds 70 corner-spacing markers on M2 and M3 and the deck 15
-at the same places, each between a net that the ECO routed and a held
-neighbour. The ECO routes its nets with every other net held as special
-wiring, to which the router applies no corner spacing. Three attempts
-removed the shorts that the first trials had left (patches of held nets,
-placement clear of held wires, held nets of shorts taken up) but not the
-corner spacing, and taking up the held nets of the markers did not
-converge (run E5); two probes that drew the held wires longer by the
-corner spacing left 27 and 43 router markers (runs E6 and E7, not
-committed). Both checks stand in `signoff/pending` with these
-figures, so release 1.3 is not signed off, and release 1.2 (below) stays
-the signed-off release. Release 1.2 alone is built and signed off as
-described under Use.
+Release 1.3 adds the tracking limit flags as a functional ECO, and is
+signed off. Run G15, one `taskset -c 0-7 make signoff SIGNOFF_ARGS=--record
+CLOCK_TABLE_RUN=G15 BACKEND_CPUS=0-7` from an empty build folder in a clean
+clone of commit 2e9960d, built release 1.2 and its ECO in 2 hours 36
+minutes; both configurations ended in SIGNOFF PASS (28 and 29 checks
+passed), the own checks and clock tables of both databases passed beside
+their bad inputs, and the ECO views passed the Liberty comparison at SS
+and FF. `signoff run signoff/outflow_dec_eco.toml --release` on G15's
+build then passed (run R2). The ECO's first routing stage held the other
+nets as special wiring, to which the router applies no corner spacing, and
+left 70 corner-spacing markers of the router and 15 of the deck (runs E1
+to E7 and G14); the router's incremental route on the database, every
+other net keeping its wires and guides, clears them (runs E8 and E10),
+where rounds of blockages at the markers did not converge (run E9). Run
+E8 also showed that the ECO had bypassed seven released hold buffers of
+scan chain 14, which it now keeps. Release 1.2 alone is built and signed
+off as described under Use.
 
 Release 1.1 is signed off: run G12 (commit 4be274a) ended in SIGNOFF PASS
 with the own checks and the clock table passing, and the table above
@@ -139,11 +139,18 @@ Open:
   edge; a firmware write or a tracking disable in the step cycle cannot be
   told from one made earlier at the ports, so those drop cases are
   checked as a sweep in which both outcomes occur;
-- release 1.3: the corner-spacing markers above; G14 ran release 1.2 and
-  the ECO in one `make signoff` from an empty build folder, but its clone
-  was moved from commit 60f3ea7 to b82721a before the ECO stages began, so
-  no single commit has been built from start to end; the 1.3 hand-off
-  views were written from a database that is not signed off.
+- release 1.3: the router's incremental route works over the whole block
+  in its first pass, so 394 nets outside the ECO's list, 280 of the 1,408
+  clock nets among them, have other wiring than in release 1.2 (run E10);
+  the count is within the target of 1,200 rerouted nets and the clock table
+  was judged again on the ECO database, but a route that leaves held nets
+  as they stand was not found: the blockage rounds of run E9 did not
+  converge, and a non-default rule for the changed nets was not tried;
+- the ECO configuration's mutation run at release (run R2) counts the
+  design's own bench alone, and there mutant 13, the select of
+  `u_clock_reset.u_mux_d2` stuck at 0 at the select inverter of
+  `u_mux_reg` (`rtl/clock_mux.sv`), survives besides the three of run M1;
+  sign-off's own stimulus catches it, and the bench owes a test for it.
 
 Known notes of a passing run: `signoff run --early` notes that the
 multicycle paths of the snapshot bus (`constraints/func.sdc`, clk_fs to
@@ -210,7 +217,9 @@ limits).
 From an empty build folder, on a machine of 15 processors (AMD EPYC,
 2.45 GHz) and 47 GB, `make signoff` took about 145 minutes on eight
 processors in run G11, the Liberty views (about 25 minutes) and
-sign-off's run (about 11 minutes) included; detailed route and the
+sign-off's run (about 11 minutes) included, and 156 minutes with the ECO
+of release 1.3 in run G15, whose first routing stage took about 21
+minutes; detailed route and the
 repair's second detailed route took about 35 and 40 minutes. Detailed route peaks
 at about 20 GB of memory, and the build folder ends at about 2.5 GB
 (`build/signoff` adds its own reports). The backend stages and the clock
