@@ -63,7 +63,8 @@
       "+test=tracking",
       "+test=dump_phase",
       "+test=saturation",
-      "+test=resets"
+      "+test=resets",
+      "+test=limits"
     ]
   },
   "spec": "doc/spec.rst",

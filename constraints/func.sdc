@@ -2,8 +2,18 @@
 
 source /opt/signoff/sdc.tcl
 
+# clk_fs period in ps, the one figure that sets the grade: 904.225 at 1105.92 MHz, 813.802 at 1228.8 MHz.
+# Each sign-off configuration sets FS_PERIOD_PS in its modes' vars, and the flow in its environment; the
+# divided clocks, the scan budgets, the crossing bounds and the snapshot multicycle all follow from it.
+if {[info exists ::FS_PERIOD_PS]} {
+    set fs_period $::FS_PERIOD_PS
+} elseif {[info exists ::env(FS_PERIOD_PS)]} {
+    set fs_period $::env(FS_PERIOD_PS)
+} else {
+    error "constraints: FS_PERIOD_PS, the clk_fs period in ps, is not set"
+}
+
 # clock sources
-set fs_period 904.225
 set d2_mux_pin [get_pins {u_clock_reset.u_mux_d2.u_cell/Y}]
 set d4_mux_pin [get_pins {u_clock_reset.u_mux_d4.u_cell/Y}]
 set reg_mux_pin [get_pins {u_clock_reset.u_mux_reg.u_cell/Y}]

@@ -2,6 +2,18 @@
 
 source /opt/signoff/sdc.tcl
 
+# clk_fs period of the functional mode in ps, which sets the grade (904.225 at 1105.92 MHz, 813.802 at
+# 1228.8 MHz); shift runs at its own 10 ns, and only the reset bounds of one functional clk_d4 period follow
+# from this figure. Each sign-off configuration sets FS_PERIOD_PS in its modes' vars, the flow in its environment.
+if {[info exists ::FS_PERIOD_PS]} {
+    set fs_period $::FS_PERIOD_PS
+} elseif {[info exists ::env(FS_PERIOD_PS)]} {
+    set fs_period $::env(FS_PERIOD_PS)
+} else {
+    error "constraints: FS_PERIOD_PS, the clk_fs period in ps, is not set"
+}
+set d4_period [expr {4 * $fs_period}]
+
 # every flop is clocked from the clk_fs port through the bypass muxes
 create_clock -name clk_fs -period 10000 [get_ports clk_fs]
 set_clock_uncertainty -setup 27 [get_clocks clk_fs]
@@ -47,7 +59,7 @@ set_output_delay -clock dfe_clk -max 4000 [get_ports {dfe_i* dfe_q* dfe_valid}]
 set_output_delay -clock dfe_clk -min 0 [get_ports {dfe_i* dfe_q* dfe_valid}]
 
 # asynchronous resets, each bounded to its synchronizer's first stage
-set_max_delay -ignore_clock_latency 3616.9 -from [get_ports rst_fs_n] -to [get_pins {u_clock_reset.u_sync_fs_reset.stage1_q*/D}]
+set_max_delay -ignore_clock_latency $d4_period -from [get_ports rst_fs_n] -to [get_pins {u_clock_reset.u_sync_fs_reset.stage1_q*/D}]
 set_false_path -hold -from [get_ports rst_fs_n]
-set_max_delay -ignore_clock_latency 3616.9 -from [get_ports rst_reg_n] -to [get_pins {u_clock_reset.u_sync_reg_reset.stage1_q*/D}]
+set_max_delay -ignore_clock_latency $d4_period -from [get_ports rst_reg_n] -to [get_pins {u_clock_reset.u_sync_reg_reset.stage1_q*/D}]
 set_false_path -hold -from [get_ports rst_reg_n]

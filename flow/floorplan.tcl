@@ -34,26 +34,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline from the area at the target utilization
+# the outline is fixed by the specification's release 2.0 plan (core 187.218 x 116.910 um, die 22,549.2 um2),
+# not derived from the netlist: the flags' cells alone would grow a derived die past the 22,550 um2 goal;
+# the estimate below is what the utilization target of 53% would have asked for, and the floorplan check
+# measures the utilization against 53% with its tolerance of one point
 set site_width [expr {[[[$db findMaster $tap_cell] getSite] getWidth] / double($dbu)}]
 set tap_master [$db findMaster $tap_cell]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
-set core_area [expr {($std_area + $macro_area) / $core_utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_width [expr {sqrt($core_area * $core_aspect)}]
-  set core_height [expr {$core_area / $core_width}]
-  # two end caps a row and two more a row beside each macro, one tap every second tap distance
-  set taps [expr {int($core_height / $row_height) * (2 + int($core_width / (2 * $tap_distance))) + 2 * $macro_rows}]
-  set core_area [expr {($std_area + $macro_area + $taps * $tap_area) / $core_utilization}]
+set core_width $fixed_core_width
+set core_height $fixed_core_height
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "floorplan: core $core_width x $core_height um is not a whole number of sites and rows"
 }
-set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / ($core_width * $row_height)) * $row_height}]
+# two end caps a row and two more a row beside each macro, one tap every second tap distance
+set taps [expr {int($core_height / $row_height) * (2 + int($core_width / (2 * $tap_distance))) + 2 * $macro_rows}]
+set derived_area [expr {($std_area + $macro_area + $taps * $tap_area) / $core_utilization}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "cells %.1f um2 (%d flops at their scan twins), taps about %.1f um2, macros %.1f um2" \
   $std_area $twins [expr {$taps * $tap_area}] $macro_area]
-puts [format "core %.3f x %.3f um (%.3f), die %.3f x %.3f um" \
-  $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height]
+puts [format "core %.3f x %.3f um (%.3f), die %.3f x %.3f um (%.1f um2); %.0f%% would ask for a core of %.1f um2, this one is %.1f um2" \
+  $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height [expr {$die_width * $die_height}] \
+  [expr {100 * $core_utilization}] $derived_area [expr {$core_width * $core_height}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

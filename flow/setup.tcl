@@ -61,7 +61,11 @@ set dont_use_cells {
 # synthesis
 set synth_corner SS
 set synth_vt LVT
-set synth_clock_period_ps 904
+# the flow implements the 1228.8 MHz grade: clk_fs at 813.802 ps, which the constraints read as FS_PERIOD_PS;
+# the same database is signed off at 1105.92 MHz (904.225 ps) too
+set flow_fs_period_ps 813.802
+set ::env(FS_PERIOD_PS) $flow_fs_period_ps
+set synth_clock_period_ps [expr {round($flow_fs_period_ps)}]
 set clock_gate_cell ICGx1_ASAP7_75t_L
 set clock_gate_min_flops 4
 set abc_driver_cell BUFx2_ASAP7_75t_L
@@ -69,7 +73,10 @@ set abc_load_ff 3.898
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
-# floorplan
+# floorplan: the core is fixed (die 189.378 x 119.070 um with the margin, 22,549.2 um2); the utilization
+# and aspect targets are those that the floorplan check measures it against
+set fixed_core_width 187.218
+set fixed_core_height 116.910
 set core_utilization 0.53
 set core_aspect 1.6
 set core_margin 1.08

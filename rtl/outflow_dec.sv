@@ -93,6 +93,10 @@ module outflow_dec #(
   logic                   res_up_q;
   logic                   sat_event_i;
   logic                   sat_event_q;
+  logic                   eld_limit_event_i;
+  logic                   res_limit_event_i;
+  logic                   eld_limit_event_q;
+  logic                   res_limit_event_q;
 
   // control registers
   logic                   retune_enable;
@@ -389,6 +393,10 @@ module outflow_dec #(
     .busy_q         (busy_q),
     .state_valid_i  (state_valid_i),
     .state_valid_q  (state_valid_q),
+    .eld_limit_event_i (eld_limit_event_i),
+    .res_limit_event_i (res_limit_event_i),
+    .eld_limit_event_q (eld_limit_event_q),
+    .res_limit_event_q (res_limit_event_q),
     .coef_req       (coef_req),
     .coef_write     (coef_write),
     .coef_stream    (coef_stream),
@@ -444,6 +452,10 @@ module outflow_dec #(
     .state_q          (state_q),
     .state_valid_i    (state_valid_i),
     .state_valid_q    (state_valid_q),
+    .eld_limit_event_i (eld_limit_event_i),
+    .res_limit_event_i (res_limit_event_i),
+    .eld_limit_event_q (eld_limit_event_q),
+    .res_limit_event_q (res_limit_event_q),
     .fw_i_req         (fw_i_req),
     .fw_i_write       (fw_i_write),
     .fw_i_bank        (fw_i_bank),

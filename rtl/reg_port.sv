@@ -47,6 +47,10 @@ module reg_port #(
   input  logic [3:0]  state_q,
   input  logic        state_valid_i,
   input  logic        state_valid_q,
+  input  logic        eld_limit_event_i,
+  input  logic        res_limit_event_i,
+  input  logic        eld_limit_event_q,
+  input  logic        res_limit_event_q,
 
   output logic        fw_i_req,
   output logic        fw_i_write,
@@ -142,6 +146,9 @@ module reg_port #(
   logic           sat_q;
   logic           sat_clear_i;
   logic           sat_clear_q;
+  logic [3:0]     limit_event;
+  logic [3:0]     limit_clear;
+  logic [3:0]     limit_flags;
   logic [31:0]    sum_capture_i;
   logic [31:0]    sum_capture_q;
   logic [31:0]    sum_stage_i;
@@ -457,6 +464,18 @@ module reg_port #(
     end
   end
 
+  // sticky tracking limits, bits 23:20 of STATUS, cleared by the sample reset only
+  assign limit_event = {res_limit_event_q, eld_limit_event_q, res_limit_event_i, eld_limit_event_i};
+  assign limit_clear = {4{local_write && field_addr[7:0] == ADDR_STATUS}} & field_wdata[23:20];
+
+  always_ff @(posedge clk_d4) begin
+    if (rst_d4) begin
+      limit_flags <= 4'd0;
+    end else begin
+      limit_flags <= limit_event | (limit_flags & ~limit_clear);
+    end
+  end
+
   // local read data
   always_comb begin
     local_read_data = 32'd0;
@@ -480,6 +499,7 @@ module reg_port #(
           local_read_data[15:12] = state_q;
           local_read_data[16] = state_valid_i;
           local_read_data[17] = state_valid_q;
+          local_read_data[23:20] = limit_flags;
         end
         ADDR_INFO: begin
           local_read_data[5:0] = 6'(LAGS);

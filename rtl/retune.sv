@@ -37,6 +37,10 @@ module retune (
   output logic        busy_q,
   output logic        state_valid_i,
   output logic        state_valid_q,
+  output logic        eld_limit_event_i,
+  output logic        res_limit_event_i,
+  output logic        eld_limit_event_q,
+  output logic        res_limit_event_q,
 
   input  logic        coef_req,
   input  logic        coef_write,
@@ -98,6 +102,10 @@ module retune (
   logic [95:0] tap_stage [2];
   logic        request_seen [2];
   logic        tap_load [2];
+  logic        eld_held [2];
+  logic        res_held [2];
+  logic        eld_limit_event [2];
+  logic        res_limit_event [2];
 
   logic        ram_enable [2];
   logic        ram_write [2];
@@ -268,6 +276,15 @@ module retune (
       end
     end
 
+    // held-back steps, marked at the step edge and reported at the end of the write-back cycle
+    always_ff @(posedge clk_d4) begin
+      eld_held[s] <= eld_step[s] && loop_code[s][7:0] == (eld_up[s] ? 8'd255 : 8'd0);
+      res_held[s] <= res_step[s] && loop_code[s][15:8] == (res_up[s] ? 8'd255 : 8'd0);
+    end
+
+    assign eld_limit_event[s] = write_back_pending[s] && eld_held[s];
+    assign res_limit_event[s] = write_back_pending[s] && res_held[s];
+
     // settled tag
     always_ff @(posedge clk_d4) begin
       if (rst_d4 || start[s] || running[s]) begin
@@ -369,5 +386,9 @@ module retune (
   assign busy_q = running[1];
   assign state_valid_i = state_valid[0];
   assign state_valid_q = state_valid[1];
+  assign eld_limit_event_i = eld_limit_event[0];
+  assign res_limit_event_i = res_limit_event[0];
+  assign eld_limit_event_q = eld_limit_event[1];
+  assign res_limit_event_q = res_limit_event[1];
 
 endmodule

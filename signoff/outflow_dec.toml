@@ -7,13 +7,16 @@ synth = "build/outflow_dec/1_synth.v"
 odb = "build/outflow_dec/6_final.odb"
 gds = "build/outflow_dec/6_final.gds"
 
+# the 1105.92 MHz grade: clk_fs at 904.225 ps, which the constraints read as FS_PERIOD_PS
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { FS_PERIOD_PS = "904.225" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { FS_PERIOD_PS = "904.225" }
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -1,58 +1,22 @@
-include = "signoff/outflow_dec_eco.limits.toml"
-design = "build/eco/src/design.json"
+include = "signoff/outflow_dec_1229.limits.toml"
+design = "design_1229.json"
 patience = 4
 
 [files]
-synth = "build/eco/synth/1_synth.v"
-odb = "build/eco/layout/7_final.odb"
-gds = "build/eco/layout/7_final.gds"
+synth = "build/outflow_dec/1_synth.v"
+odb = "build/outflow_dec/6_final.odb"
+gds = "build/outflow_dec/6_final.gds"
 
-# the routed database of release 1.2
-[frozen]
-start = "build/outflow_dec/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# placement: the gates of the four read data bits' old cones, which feed nothing once the bits take their
-# new cones; clock_tree: the eight new flops of the limit flags and their held-back marks, on ungated
-# clk_d4 leaves
-except = [
-  "u_reg_port.g_1946",
-  "u_reg_port.g_1947",
-  "u_reg_port.g_1948",
-  "u_reg_port.g_1949",
-  "u_reg_port.g_1950",
-  "u_reg_port.g_387",
-  "u_reg_port.g_388",
-  "u_reg_port.g_390",
-  "u_reg_port.g_392",
-  "u_reg_port.g_393",
-  "u_reg_port.g_406",
-  "u_reg_port.g_407",
-  "u_reg_port.g_408",
-  "u_reg_port.g_409",
-  "u_reg_port.g_410",
-  "u_reg_port.g_616",
-  "u_reg_port.g_617",
-  "u_reg_port.g_618",
-  "u_reg_port.g_619",
-  "u_reg_port.g_620",
-  "u_reg_port.limit_flags[0]$_SDFF_PP0_",
-  "u_reg_port.limit_flags[1]$_SDFF_PP0_",
-  "u_reg_port.limit_flags[2]$_SDFF_PP0_",
-  "u_reg_port.limit_flags[3]$_SDFF_PP0_",
-  "u_retune.eld_held[0][0]$_DFF_P_",
-  "u_retune.eld_held[0][1]$_DFF_P_",
-  "u_retune.res_held[0][0]$_DFF_P_",
-  "u_retune.res_held[0][1]$_DFF_P_",
-]
-reason = "release 1.3 is a functional ECO on the released layout of 1.2: the dead gates of the changed read data bits are removed and the new flops join the clk_d4 tree"
-
+# the 1228.8 MHz grade: clk_fs at 813.802 ps, which the constraints read as FS_PERIOD_PS
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { FS_PERIOD_PS = "813.802" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { FS_PERIOD_PS = "813.802" }
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -144,19 +108,6 @@ reason = "read data is held while the acknowledge level is high; clk_reg loads i
 
 [[extra_bench]]
 top = "outflow_dec_bypass_tb"
-files = ["build/eco/src/tb/outflow_dec_bypass_tb.sv"]
+files = ["tb/outflow_dec_bypass_tb.sv"]
 plusargs = ["+test=bypass"]
 timescale = "1ns/1ps"
-
-# the ECO's own targets
-[[goal]]
-figure = "cells_added"
-max = 150
-
-[[goal]]
-figure = "cells_removed"
-max = 50
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1200

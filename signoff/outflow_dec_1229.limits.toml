@@ -1,4 +1,4 @@
-# Outflow-DEC limits for the ECO of release 1.3, the same as the block's, from the specification's targets
+# Outflow-DEC limits at the 1228.8 MHz grade, from the specification's targets with clk_fs at 1228.8 MHz
 
 kind = "block"
 kit = "asap7"
@@ -13,25 +13,26 @@ top_supply_layer = "M7"
 
 [power]
 corner = "SS"
-macro_mw = { fakeregfile_64x64 = 0.5, fakeram7_256x32 = 0.2 }
+# the macros' power of the specification scaled by the rate (1228.8 / 1105.92) and rounded up
+macro_mw = { fakeregfile_64x64 = 0.56, fakeram7_256x32 = 0.23 }
 
 # functional clocks
 [[timing.clock]]
 name = ["clk_fs"]
 modes = ["func"]
-period_ns = 0.904225
+period_ns = 0.813802
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
 name = ["clk_d2"]
 modes = ["func"]
-period_ns = 1.80845
+period_ns = 1.627604
 uncertainty_ns = [0.008, 0.045]
 
 [[timing.clock]]
 name = ["clk_d4", "dfe_clk"]
 modes = ["func"]
-period_ns = 3.6169
+period_ns = 3.255208
 uncertainty_ns = [0.008, 0.090]
 
 [[timing.clock]]
