@@ -74,9 +74,8 @@ proc clock_root {iterm} {
   return ""
 }
 
-# clock pins of the registers that take data from a register below another root, where either lies
-# below the given root
-proc tree_crossing_pins {root} {
+# clock pins of the registers that take data from a register below another root
+proc tree_crossing_pins {} {
   set ::net_sources [dict create]
   set roots [dict create]
   set registers {}
@@ -97,8 +96,7 @@ proc tree_crossing_pins {root} {
         continue
       }
       foreach source [net_sources [$iterm getNet]] {
-        if {[dict exists $roots $source] && [dict get $roots $source] ne $own
-            && ($own eq $root || [dict get $roots $source] eq $root)} {
+        if {[dict exists $roots $source] && [dict get $roots $source] ne $own} {
           lappend pins $name/CLK
         }
       }
@@ -126,7 +124,10 @@ proc dont_use {name} {
   return 0
 }
 proc slew_violators_on_guides {} {
-  estimate_parasitics -global_routing
+  tee -variable estimate_log -quiet {estimate_parasitics -global_routing}
+  if {[string match *EST-0026* $estimate_log]} {
+    fail "slew is judged on guides that miss pins (EST-0026)"
+  }
   tee -variable slew_log -quiet {report_check_types -max_slew -max_capacitance -violators}
   set pins {}
   foreach line [split $slew_log \n] {
@@ -136,7 +137,11 @@ proc slew_violators_on_guides {} {
   }
   return [lsort -unique $pins]
 }
+# guides read back after the earlier sessions' incremental routes missed pins of about a thousand nets
+# (EST-0026, run G15), so the slew session routes the whole block globally first and judges every net
+# on guides that reach all its pins; every net is routed again in detail at its end anyway
 if {$repair eq "slew"} {
+  global_route -allow_congestion -congestion_report_file $report_dir/${output}_first_congestion.rpt
   set slew_before [slew_violators_on_guides]
   puts "pins over their slew or capacitance limit on the global route: [llength $slew_before]"
 }
@@ -196,14 +201,15 @@ switch $repair {
     # here), so hold is repaired with scan_en free in both modes
     set scan_value [expr {$sdc eq $func_sdc ? 0 : 1}]
     unset_case_analysis [get_ports scan_en]
-    # in shift mode the register port's paths between the clk_reg tree and the sample trees are timed as
-    # one clock, across trees that func mode never balances against each other; the last route of every
-    # net took 3.6 ps (run G10) and 8.4 ps (run G11) of hold from u_reg_port.field_wdata[10], so their
-    # capture pins take a hold uncertainty of 16 ps here, the shift SDC's 8 ps and 8 more
+    # in shift mode every path between two trees is timed as one clock, across trees that func mode
+    # balances against each other only at its own crossings (clk_reg not at all); the last route of every
+    # net took 3.6 ps (run G10) and 8.4 ps (run G11) of hold from u_reg_port.field_wdata[10], so the
+    # capture pins of every path between trees take a hold uncertainty of 16 ps here, the shift SDC's
+    # 8 ps and 8 more
     set eco_tree_hold_uncertainty 16
     if {$sdc ne $func_sdc} {
-      set tree_pins [tree_crossing_pins u_clock_reset.u_mux_reg.u_cell]
-      puts "shift-mode capture pins across the clk_reg tree: [llength $tree_pins], hold uncertainty\
+      set tree_pins [tree_crossing_pins]
+      puts "shift-mode capture pins across trees: [llength $tree_pins], hold uncertainty\
 $eco_tree_hold_uncertainty ps"
       if {[llength $tree_pins] > 0} {
         set_clock_uncertainty -hold $eco_tree_hold_uncertainty [get_pins $tree_pins]
