@@ -231,3 +231,110 @@ reset by the sample reset alone, the free STATUS bits, the read path
 through the exceptions of the register port's read data, the clk_d4
 insertion delay with the new sinks, and the unchanged ports, pins and
 outline.
+
+
+Release 2.0
+===========
+
+The plan of release 2.0, which carries the tracking limit flags in its
+sources and closes one database at 1228.8 MHz as well as at 1105.92 MHz,
+was read against the requirements and the released design, across normal
+operation at the new period, limits and mode changes, and the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-R1
+     - Release 1.2's worst setup slack at SS, +78.6 ps at 904.225 ps (run
+       G13), suggests a miss of about 12 ps at 813.802 ps. Clean builds of
+       the same RTL put the post-filter's carry chain at +61.4 ps and
+       +63.1 ps (runs G3 and G5), so from build to build it can miss by
+       about 29 ps. Useful skew has 9.5 ps left, since clk_fs skew is
+       70.5 ps of its 80 ps (run G15). One more clk_fs stage in the
+       post-filter would move the DFE output off its clk_d4 phase, and one
+       in the dither copies would move the snapshot window by a cycle, so
+       the locked bench fails either.
+     - high
+     - The latency rules are exact in cycles at both grades. RTL changes
+       for the grade keep every cycle at the ports and at the snapshot, and
+       only restructure logic within a stage, duplicate registers at the
+       same stage or move logic between existing stages. The budget allows
+       about 29 ps of miss. The levers, in order, are the new period from
+       synthesis on, SLVT on the paths that need it, timing-driven
+       placement and repair, and useful skew within the 80 ps targets.
+     - the first timing of release 1.2's final database at 813.802 ps,
+       endpoints within 90.4 ps of zero by unit (run S1, not made yet);
+       the locked bench on the RTL and netlists; setup in the sign-off of
+       both configurations in the release run (not made yet)
+   * - SG-R2
+     - Both configurations named ``design.json``, with clk_fs at
+       0.904225 ns. The bench would run at that period in both, and
+       sign-off's power check, which holds the clock with the most
+       registers to the constraints' period within 1%, would fail the
+       1228.8 MHz configuration by 11.1% and judge its IR drop at the
+       slower rate's activity.
+     - high
+     - Each configuration names a design description whose clk_fs
+       ``period_ns`` and ``target_ns`` are its grade's (``design.json`` and
+       ``design_1229.json``).
+     - bench, power and IR drop in the sign-off of both configurations in
+       the release run (not made yet); the bench of both configurations in
+       CI
+   * - SG-R3
+     - The floorplan script derived the outline from the netlist at 53% and
+       1.6:1. The die is 22,549.2 um2 (run G12) against the 22,550 um2
+       goal, so the flags' cells alone (about 8 um2) would grow a derived
+       die past the goal.
+     - medium
+     - The core is fixed at 187.218 x 116.910 um in the floorplan script.
+       Utilization at floorplan is measured against 53% within the
+       floorplan check's one point, about 219 um2 of room.
+     - the floorplan check in CI; the die area goal in the sign-off of both
+       configurations in the release run (not made yet)
+   * - SG-R4
+     - The integration notes leave the chip 1.37% of static drop, 2.5% less
+       the block's 1.13% (run G12). About 11% more current at 1228.8 MHz
+       takes the block to about 1.25%, so block and chip together reach
+       about 2.62% against the 2.5% limit.
+     - medium
+     - The integration notes give the chip 2.5% less the measured drop of
+       the 1228.8 MHz grade, for both grades, since they share one layout.
+     - IR drop of the 1228.8 MHz configuration in the release run, and
+       Outflow-DEC Integration Notes, section Power grid, written from it
+       (not made yet)
+   * - SG-R5
+     - The lock still held the RTL, the constraints, the design description,
+       release 1.2's bench and release 1.3's limits, so taking the flags
+       into the sources or adding the period variable would fail the lock
+       check at the first landing.
+     - medium
+     - The lock is cut anew at the start of release 2.0. It holds release
+       1.3's bench and the limits of both grades, with a pending list of one
+       row (``*``), and the RTL, constraints and design descriptions leave
+       it.
+     - the lock check of sign-off in CI (``make check``) on every landing
+   * - SG-R6
+     - The interface gave the read-and-clear interval of the sums as
+       1.9 ms, which is 1.71 ms at 1228.8 MHz, so firmware written from it
+       could let words saturate at the faster grade.
+     - low
+     - The interface gives every figure that depends on the period per
+       grade.
+     - Outflow-DEC Interface, sections Ports and Estimator sums
+
+The same reading found these parts sound: the periods of the new grade, the
+clk_d2 and clk_d4 paths with the snapshot multicycle, the one-cycle add
+within 787 ps, the port budgets, the bounds of one clk_d4 period on the
+register handshake's and reset synchronizers' crossings, the crossing skew
+at 7.5% of the clk_fs period, the SLVT share, the macro power scaled by the
+rate, and Liberty views that carry no period.
+
+No run of release 2.0 is recorded in runs/ yet. The first timing at the
+new period (run S1) and the release run that signs off both configurations
+have not been made, so the rows that name them are not yet covered.

@@ -22,7 +22,10 @@ An input budget is the delay outside the block from the clock edge to the
 input, and an output budget is the delay outside the block from the output
 to the next clock edge. Both count from the mean clock arrival at the port
 registers, and hold budgets are 0. Inputs are driven by BUFx2_ASAP7_75t_R
-(the clock ports by BUFx4_ASAP7_75t_R), and outputs drive 10 fF.
+(the clock ports by BUFx4_ASAP7_75t_R), and outputs drive 10 fF. The block
+serves two grades of clk_fs, 1105.92 MHz and 1228.8 MHz. The budgets in
+nanoseconds are the same at both grades, and so is every count of cycles
+or edges in this document.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +42,8 @@ registers, and hold budgets are 0. Inputs are driven by BUFx2_ASAP7_75t_R
      - 1
      -
      -
-     - 1105.92 MHz master clock, northeast corner. 100 MHz shift clock in
-       shift mode.
+     - Master clock, northeast corner, 1105.92 MHz or 1228.8 MHz by grade.
+       100 MHz shift clock in shift mode.
    * - ``clk_reg``
      - in
      - 1
@@ -102,7 +105,7 @@ registers, and hold budgets are 0. Inputs are driven by BUFx2_ASAP7_75t_R
      - 1
      -
      -
-     - clk_d4 forwarded, 276.48 MHz.
+     - clk_d4 forwarded, 276.48 MHz or 307.2 MHz by grade.
    * - ``tune_state``
      - in
      - 4
@@ -173,6 +176,33 @@ registers, and hold budgets are 0. Inputs are driven by BUFx2_ASAP7_75t_R
 
 In shift mode every clocked port other than the scan ports has a budget of
 4.0 ns in and out against the shift clock.
+
+In func mode each scan port is timed against the clock of its chain, with a
+budget of 40% of that clock's period in and out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock in func
+     - Budget at 1105.92 MHz (ns)
+     - Budget at 1228.8 MHz (ns)
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - clk_fs
+     - 0.362
+     - 0.326
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - clk_d2
+     - 0.723
+     - 0.651
+   * - ``scan_in[14:11]``, ``scan_out[14:11]``
+     - clk_d4
+     - 1.447
+     - 1.302
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - clk_reg
+     - 3.255
+     - 3.255
 
 
 Modulator interface
@@ -474,8 +504,10 @@ both 0 after a sample reset:
   word.
 
 A word is cleared by writing 0 to its low half and then to its high half.
-Firmware must read each word and clear it within 65,535 dumps (1.9 ms) of
-its state, or it saturates.
+Firmware must read each word and clear it within 65,535 dumps of its state,
+or it saturates. Dump edges come every 32 clk_fs cycles, so a word read and
+cleared at least every 1.9 ms at 1105.92 MHz, or every 1.71 ms at
+1228.8 MHz, never saturates.
 
 The banks are updated after each settled dump edge E, and firmware accesses
 are performed only at the clk_d4 edges that end d4_phase 5, 6 and 7.

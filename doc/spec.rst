@@ -4,9 +4,10 @@ Outflow-DEC Specification
 
 Outflow-DEC is the digital back end of one I/Q continuous-time sigma-delta
 receive ADC. For each stream (I and Q) it captures four 4-bit samples per
-clk_fs cycle (4.424 GS/s), returns one dither bit per sample to the
-quantizer, filters the samples and decimates them by 16 to one 18-bit sample
-per clk_d4 cycle. It estimates the noise transfer function by correlating
+clk_fs cycle (4.424 GS/s with clk_fs at 1105.92 MHz, 4.9152 GS/s at
+1228.8 MHz), returns one dither bit per sample to the quantizer, filters
+the samples and decimates them by 16 to one 18-bit sample per clk_d4
+cycle. It estimates the noise transfer function by correlating
 the dither with the samples at LAGS lags, and keeps the estimate per tuning
 state. Firmware reads the estimate and writes post-filter taps and loop codes
 for each of 16 tuning states, which the block loads when the gain controller
@@ -15,7 +16,9 @@ codes to follow the estimate.
 
 The block is implemented flat on ASAP7 as one level named ``outflow_dec``,
 with 16 two-port register files (fakeregfile_64x64) and 2 single-port RAMs
-(fakeram7_256x32). The ports, registers and access rules are given in
+(fakeram7_256x32). One routed database serves two grades of clk_fs,
+1105.92 MHz and 1228.8 MHz, and each grade has its own sign-off
+configuration. The ports, registers and access rules are given in
 Outflow-DEC Interface, and the hand-off in Outflow-DEC Integration Notes.
 
 
@@ -27,31 +30,43 @@ Clocks and modes
 
    * - Clock
      - Source
-     - Frequency (MHz)
-     - Period (ns)
+     - 1105.92 MHz grade (MHz)
+     - 1105.92 MHz grade (ns)
+     - 1228.8 MHz grade (MHz)
+     - 1228.8 MHz grade (ns)
      - Setup / hold uncertainty (ps)
    * - clk_fs
      - port ``clk_fs``, northeast corner
      - 1105.92
      - 0.904225
+     - 1228.8
+     - 0.813802
      - 27 / 8
    * - clk_d2
      - divider, generated clock on the output of its bypass mux
      - 552.96
      - 1.80845
+     - 614.4
+     - 1.627604
      - 45 / 8
    * - clk_d4
      - divider, generated clock on the output of its bypass mux
      - 276.48
      - 3.61690
+     - 307.2
+     - 3.255208
      - 90 / 8
    * - dfe_clk
      - clk_d4 forwarded, generated clock on port ``dfe_clk``
      - 276.48
      - 3.61690
+     - 307.2
+     - 3.255208
      - 90 / 8
    * - clk_reg
      - port ``clk_reg``, north edge, asynchronous to the others
+     - 122.88
+     - 8.13802
      - 122.88
      - 8.13802
      - 200 / 8
@@ -74,7 +89,52 @@ to its port.
 The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
 ``shift``, both are 1, the divider and clk_reg are bypassed, and every flop
 is clocked from the ``clk_fs`` port, which carries one clock named clk_fs
-with a 10 ns period (100 MHz).
+with a 10 ns period (100 MHz) at both grades.
+
+The period of clk_fs is the one variable ``FS_PERIOD_PS`` (in ps) of the
+constraints of each mode. In func mode the divided clocks, the scan port
+budgets (40% of the period of the chain's clock), the bounds of one clk_d4
+period on the register handshake's crossings and on the reset
+synchronizers, and the window of the snapshot multicycle all follow from
+it. Shift mode keeps its own 10 ns, and only its reset bounds follow from
+the variable. Each sign-off configuration sets the variable in the vars of
+its modes and names a design description whose clk_fs period is its
+grade's, since the bench runs at that period and sign-off's power check
+holds it to the constraints' period within 1%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Configuration
+     - Design description
+     - ``FS_PERIOD_PS``
+   * - 1105.92 MHz
+     - ``signoff/outflow_dec.toml``
+     - ``design.json``
+     - 904.225
+   * - 1228.8 MHz
+     - ``signoff/outflow_dec_1229.toml``
+     - ``design_1229.json``
+     - 813.802
+
+The flow sets 813.802 ps in its setup, so synthesis, placement, the clock
+tree and repair work at 1228.8 MHz. The one database that ``make signoff``
+builds is signed off at both grades, each configuration against its own
+locked limits.
+
+The port budgets are given in nanoseconds and are the same at both grades,
+because the timing of the modulator, the DFE, the gain controller and the
+register bus does not scale with the rate. The latency rules hold in cycles
+at both grades. The 12-bit add-to-self of the pre-accumulator completes in
+one clk_fs cycle, a new tuning state reaches the loop-code pins within
+7 clk_d4 cycles, LAT_DFE is 21 clk_fs cycles, and the snapshot window of
+each dump stays on the same edges. No clk_fs pipeline stage can be added to
+meet the faster period, because one more stage in the post-filter would move
+the DFE output off its clk_d4 phase and one more in the dither copies would
+move the snapshot window. RTL changes for timing therefore restructure logic
+within a stage, duplicate registers at the same stage or move logic between
+existing stages.
 
 
 Units and pipeline
@@ -527,8 +587,9 @@ stable while they are sampled. The table lists every timing exception.
        register samples the bus at a dump edge, so the earliest capture is
        one clk_d4 period after the launch. An assertion in ntf_accum checks
        it.
-   * - set_max_delay of one clk_d4 period (3.6169 ns), clock latency
-       ignored, with set_false_path -hold
+   * - set_max_delay of one clk_d4 period (3.6169 ns at 1105.92 MHz,
+       3.2552 ns at 1228.8 MHz), clock latency ignored, with
+       set_false_path -hold
      - request level to its clk_d4 synchronizer, acknowledge and busy levels
        to their clk_reg synchronizers
      - Asynchronous crossings into a synchronizer. The bound keeps the wire
@@ -542,24 +603,38 @@ stable while they are sampled. The table lists every timing exception.
      - read data (clk_d4) to ``reg_rdata`` (clk_reg)
      - The read data is stable while the acknowledge level is high, which
        reaches clk_reg through its synchronizer before ``reg_rdata`` loads.
-   * - set_max_delay
+   * - set_max_delay of one clk_d4 period, clock latency ignored, with
+       set_false_path -hold
      - ``rst_fs_n``, ``rst_reg_n`` to the first synchronizer stage
      - Asynchronous inputs into a synchronizer.
    * - set_case_analysis
      - ``test_mode``, ``scan_en``
      - 0 in func and 1 in shift, so each mode times its own clock path.
 
-The snapshot multicycle gives a setup window of 4 x 0.904225 = 3.617 ns and
-a hold check on the launching edge. The design is flat, so its sign-off
+The snapshot multicycle gives a setup window of 4 x 0.904225 = 3.617 ns at
+1105.92 MHz and 4 x 0.813802 = 3.255 ns at 1228.8 MHz, and a hold check on
+the launching edge at both grades. The design is flat, so its sign-off
 timing is already flat timing and no separate flat run is needed.
 
 
 Floorplan
 =========
 
-The core is sized so that standard cells, taps and macros fill 53% of it
-after scan insertion and before the clock tree, at a width to height ratio
-of 1.6:1. The first outline comes from estimated areas.
+The core is fixed at 187.218 x 116.910 um, and with a 1.08 um margin the
+die is 189.378 x 119.070 um (22,549.2 um2), the outline of release 1.2. The
+floorplan script sets this size rather than deriving it from the netlist.
+The die lies only 0.8 um2 below the 22,550 um2 goal, and the cells of the
+tracking limit flags (about 8 um2) alone would grow a derived die past it.
+The floorplan check measures the utilization of standard cells, taps and
+macros at floorplan against 53% and accepts it within one point. One point
+of the core is about 219 um2, which is the room for the flags and for the
+sizing of the 1228.8 MHz grade. The pins and their order, the macros and
+their places are those of release 1.2.
+
+Until release 2.0 the core was sized so that standard cells, taps and
+macros filled 53% of it after scan insertion and before the clock tree, at
+a width to height ratio of 1.6:1. The first outline came from estimated
+areas.
 
 .. list-table::
    :header-rows: 1
@@ -580,14 +655,10 @@ of 1.6:1. The first outline comes from estimated areas.
      - 12,298
 
 The core area is 12,298 / 0.53 = 23,203 um2, and at 1.6:1 this gives
-192.7 x 120.4 um, rounded to 193 x 121 um (52.7%). The outline is fixed at
-RTL freeze by the same rule from the synthesized areas.
-
-The floorplan script applies that rule to every netlist it reads. For the
-netlist at LAGS 24 (run P1) the standard cells take 6,978 um2 after the scan
-swap, the taps 172 um2 and the macros 4,448 um2, so the core is
-187.218 x 116.910 um and the die, with a 1.08 um margin, is
-189.378 x 119.070 um.
+192.7 x 120.4 um, rounded to 193 x 121 um (52.7%). The outline was fixed at
+RTL freeze by the same rule from the synthesized areas. For the netlist at
+LAGS 24 (run P1) the standard cells take 6,978 um2 after the scan swap, the
+taps 172 um2 and the macros 4,448 um2, which gives the core above.
 
 The clk_fs front end (capture, lag arrays and post-filters) lies along the
 west edge, across the block from the clock pin, with stream I in the north
@@ -601,7 +672,8 @@ The decimator chains run west to east in the middle band, I above Q, toward
 the DFE pins on the east edge. The coefficient RAMs stand upright on the
 center line beside the clock root, between the two decimator chains, with
 retune and the loop-code registers next to them. The loop-code registers
-sit near the root because they have about 2 ns to reach the west pins.
+sit near the root because they have about 2.0 ns to reach the west pins at
+1105.92 MHz and 1.7 ns at 1228.8 MHz.
 
 Every macro is placed in R0, R180, MX or MY, never rotated by 90 degrees.
 The floorplan check in CI enforces this rule. Macros block M1 to M4, so
@@ -731,10 +803,15 @@ The chip's grid is assumed to feed each M7 strap at points no more than
 20 um apart on each rail. This is an integration assumption, and the IR
 analysis places its sources there.
 
-Static IR drop must stay within 2.5% of 0.63 V (15.75 mV) on each rail.
-Power is estimated at 30 to 40 mW at SS, or 48 to 63 mA per rail. For the
-analysis each fakeregfile_64x64 counts 0.5 mW and each fakeram7_256x32
-0.2 mW.
+Static IR drop must stay within 2.5% of 0.63 V (15.75 mV) on each rail at
+both grades. Power was estimated at 30 to 40 mW at SS with clk_fs at
+1105.92 MHz, or 48 to 63 mA per rail. Dynamic power rises with the rate, so
+at 1228.8 MHz the same activity takes about 11% more, 33 to 44 mW or 53 to
+71 mA per rail. For the analysis each fakeregfile_64x64 counts 0.5 mW and
+each fakeram7_256x32 0.2 mW at 1105.92 MHz. At 1228.8 MHz these figures are
+scaled by the rate and rounded up, to 0.56 mW and 0.23 mW. Each sign-off
+configuration judges power and IR drop at its own rate, and the 1228.8 MHz
+grade is the one that binds.
 
 
 Threshold voltages
@@ -827,10 +904,18 @@ The own check ``reset_start`` now runs the sequencer from every power-up
 state. The change alters no behaviour that starts from the clear's own
 entry, where the count is 0.
 
-The outline follows from the frozen netlist by the rule of `Floorplan`_:
+The outline followed from the frozen netlist by the rule of `Floorplan`_:
 standard cells 6,978 um2 after the scan swap, taps 172 um2 and macros
 4,448 um2, at 53% and 1.6:1, give a core of 187.218 x 116.910 um and a die
-of 189.378 x 119.070 um (22,549 um2).
+of 189.378 x 119.070 um (22,549 um2). From release 2.0 this outline is
+fixed.
+
+Release 2.0 carries the tracking limit flags of release 1.3 in its sources
+(commit 0da22c8). Retune marks a held-back step at the step edge and reports
+it at the end of the write-back cycle, the register port keeps the four
+sticky flags and their read bits in STATUS, and the top wires them. Further
+RTL changes for the 1228.8 MHz grade keep every cycle at the ports and at
+the snapshot (see `Clocks and modes`_).
 
 
 Sizes and margins
@@ -847,31 +932,34 @@ Sizes and margins
        adds at most 4 x 8 = 32 in magnitude and 32 cycles at most 1,024.
      - 12-bit signed holds -2,048 to 2,047, one bit to spare
    * - pre-accumulator add
-     - one clk_fs period less the setup uncertainty
-     - 877 ps
+     - one clk_fs period less the 27 ps setup uncertainty
+     - 877 ps at 1105.92 MHz, 787 ps at 1228.8 MHz
    * - 48-bit sum range
      - The count saturates at 65,535 dumps of at most 1,024 each, so
        the sum stays within 65,535 x 1,024 = 67,107,840 < 2^26.
      - 27 bits used, 21 to spare
    * - time to count saturation
-     - 65,535 dumps x 32 x 0.904225 ns of one state
-     - 1.9 ms
+     - 65,535 dumps of one state x 32 clk_fs cycles, at 0.904225 ns or
+       0.813802 ns
+     - 1.9 ms at 1105.92 MHz, 1.71 ms at 1228.8 MHz
    * - snapshot multicycle window
      - The snapshot holds from dump edge E to E + 32 clk_fs cycles, and the
        banks capture it only at the first four clk_d4 edges after E (E + 4
-       to E + 16).
-     - 3.617 ns setup, hold on the launching edge
+       to E + 16), so the setup window is 4 clk_fs periods.
+     - 3.617 ns at 1105.92 MHz, 3.255 ns at 1228.8 MHz, hold on the
+       launching edge
    * - retune latency
      - The first clk_d4 edge after the change registers ``tune_state``, the
        load starts at the second and the loop-code registers load at the
        fourth (the fifth behind a tracking write-back). They then have
-       2.017 ns to the pins.
-     - 4 or 5 of 7 clk_d4 cycles
+       2.017 ns to the pins at 1105.92 MHz and 1.655 ns at 1228.8 MHz.
+     - 4 or 5 of 7 clk_d4 cycles at both grades
    * - settled delay after a load
      - 8 cycles of one interval, 2 for LAGS samples, 1 for the tap transfer
      - 11 clk_d4 cycles
    * - core outline
-     - 11,598 um2 of cells, taps and macros / 0.53 at 1.6:1 (RTL freeze)
+     - 11,598 um2 of cells, taps and macros / 0.53 at 1.6:1 at RTL freeze,
+       fixed from release 2.0
      - 187.218 x 116.910 um
    * - placement wire estimate
      - Extraction of run F2 read 9 to 12% more capacitance than the
@@ -902,14 +990,15 @@ Sizes and margins
      - 2.5% of 0.63 V
      - 15.75 mV per rail
    * - supply current
-     - 30 to 40 mW at 0.63 V
-     - 48 to 63 mA per rail
+     - 30 to 40 mW at 0.63 V at 1105.92 MHz, scaled by 1228.8 / 1105.92 to
+       33 to 44 mW at 1228.8 MHz
+     - 48 to 63 mA per rail at 1105.92 MHz, 53 to 71 mA at 1228.8 MHz
    * - loop-code output path
-     - 3.617 ns less 1.6 ns outside
-     - 2.017 ns inside the block
+     - one clk_d4 period (3.617 ns or 3.255 ns) less 1.6 ns outside
+     - 2.017 ns inside the block at 1105.92 MHz, 1.655 ns at 1228.8 MHz
    * - dither and strobe output path
-     - 0.904 ns less 0.36 ns outside
-     - 0.544 ns inside the block
+     - one clk_fs period (0.904 ns or 0.814 ns) less 0.36 ns outside
+     - 0.544 ns inside the block at 1105.92 MHz, 0.454 ns at 1228.8 MHz
 
 
 Changes from the first plan

@@ -8,7 +8,11 @@ VIEWS_CORNERS := SS FF
 VIEWS_LEF := $(BUILD_DIR)/6_final.lef
 VIEWS_SPEF := $(VIEWS_CORNERS:%=$(BUILD_DIR)/6_final_%.spef)
 VIEWS_LIB := $(foreach corner,$(VIEWS_CORNERS),$(BUILD_DIR)/6_final_$(corner)_max.lib $(BUILD_DIR)/6_final_$(corner)_min.lib)
-VIEWS_SDC := $(BUILD_DIR)/6_final_func.sdc $(BUILD_DIR)/6_final_shift.sdc
+# the constraints are handed off per grade, with clk_fs's period in ps set ahead of the mode's file
+VIEWS_GRADES := 1106 1229
+GRADE_PERIOD_1106 := 904.225
+GRADE_PERIOD_1229 := 813.802
+VIEWS_SDC := $(foreach mode,func shift,$(VIEWS_GRADES:%=$(BUILD_DIR)/6_final_$(mode)_%.sdc))
 PORT_SDC := $(BUILD_DIR)/objects/views_func.sdc
 EXTRACTION_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEWS_SETUP := $(FLOW_SETUP) flow/common.tcl
@@ -27,9 +31,9 @@ $(STAMPS)/port_sdc: stamps_always
 $(STAMPS)/port_liberty_%: $(FINAL_DB) $(BUILD_DIR)/6_final_%.spef $(PORT_SDC) stamps_always
 	@$(STAMP) $@ $(FINAL_DB) $(BUILD_DIR)/6_final_$*.spef $(PORT_SDC) flow/port_liberty.tcl flow/port_timing.tcl $(VIEWS_SETUP)
 $(STAMPS)/sdc_func: stamps_always
-	@$(STAMP) $@ $(FUNC_SDC)
+	@$(STAMP) $@ $(FUNC_SDC) flow/views.mk
 $(STAMPS)/sdc_shift: stamps_always
-	@$(STAMP) $@ $(SHIFT_SDC)
+	@$(STAMP) $@ $(SHIFT_SDC) flow/views.mk
 $(STAMPS)/liberty_compare_%: $(FINAL_DB) $(BUILD_DIR)/6_final_%.spef $(PORT_SDC) stamps_always
 	@$(STAMP) $@ $(FINAL_DB) $(BUILD_DIR)/6_final_$*.spef $(PORT_SDC) flow/liberty_compare.tcl flow/port_timing.tcl $(VIEWS_SETUP)
 
@@ -45,11 +49,11 @@ $(PORT_SDC): $(STAMPS)/port_sdc
 $(BUILD_DIR)/6_final_%_max.lib $(BUILD_DIR)/6_final_%_min.lib: $(STAMPS)/port_liberty_%
 	CORNER=$* PORT_SDC=$(PORT_SDC) $(OPENROAD) -log $(BUILD_DIR)/logs/6_port_liberty_$*.log flow/port_liberty.tcl
 
-# constraints of each mode
-$(BUILD_DIR)/6_final_func.sdc: $(STAMPS)/sdc_func
-	cp $(FUNC_SDC) $@
-$(BUILD_DIR)/6_final_shift.sdc: $(STAMPS)/sdc_shift
-	cp $(SHIFT_SDC) $@
+# constraints of each mode and grade
+$(BUILD_DIR)/6_final_func_%.sdc: $(STAMPS)/sdc_func
+	{ echo "set ::FS_PERIOD_PS $(GRADE_PERIOD_$*)"; echo; cat $(FUNC_SDC); } > $@
+$(BUILD_DIR)/6_final_shift_%.sdc: $(STAMPS)/sdc_shift
+	{ echo "set ::FS_PERIOD_PS $(GRADE_PERIOD_$*)"; echo; cat $(SHIFT_SDC); } > $@
 
 # port figures of the block, flat with its extracted parasitics and the functional constraints
 $(BUILD_DIR)/objects/liberty_compare_block_%.txt: $(STAMPS)/liberty_compare_%
