@@ -37,3 +37,4 @@ E9,1a1b565 with an uncommitted change,"probe: G14's routing session and rounds o
 E10,7d8fc12 to b50c66b; 7_7_route and 7_final from 85d2a28,"make eco_layout on G14's database of 1.2, judged with --only routing,drc,lvs,frozen,slack",24,54610,,187.218 x 116.910,78.5,0,9.5,3544.1,9.8,,"router and deck clean; LVS clean","86 cells added, 20 removed, 598 nets rerouted; routing and drc failed only on their pending rows"
 G15,2e9960d,"make signoff of release 1.2 and its ECO from an empty build folder, one commit",24,54610,56.24,187.218 x 116.910,78.5,0,9.5,3544.1,9.8,0,"routing, deck and LVS clean in both","1.2: SIGNOFF PASS, 28 passed; ECO: SIGNOFF PASS, 29 passed; 86 cells added, 20 removed, 598 nets rerouted; own checks, clock tables and Liberty comparison met; 156 min"
 R2,2e9960d,"signoff --release of the ECO configuration on G15",24,54610,56.24,187.218 x 116.910,78.5,0,9.5,3544.1,9.8,0,"routing, deck and LVS clean","SIGNOFF PASS, 30 passed with record; release 1.3"
+S1,2e9960d,"STA of G15's release 1.2 database at 813.802 ps, SS and FF",24,54544,56.20,187.218 x 116.910,-11.8,-53.6,9.7,,,,,"8 failing endpoints, 335 within 90.4 ps, all clk_fs to clk_fs, 304 in the post-filters; reference +78.6 ps at 904.225 ps equals sign-off; hold unchanged by the period"

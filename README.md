@@ -1,23 +1,36 @@
 # Outflow-DEC
 
 Outflow-DEC is the digital back end of one I/Q continuous-time sigma-delta
-receive ADC. For each stream it captures four 4-bit samples per clk_fs cycle
-(1105.92 MHz), returns one dither bit per sample to the quantizer, filters
-and decimates by 16 to one 18-bit sample per clk_d4 cycle for the DFE, and
-estimates the noise transfer function by correlating the dither with the
-samples at 24 lags. Firmware reads the estimate through a register port and
-writes post-filter taps and loop codes for 16 tuning states. The block is
-implemented flat on ASAP7 as `outflow_dec`, with 16 fakeregfile_64x64 and
-2 fakeram7_256x32 macros.
+receive ADC. For each stream it captures four 4-bit samples per clk_fs cycle,
+returns one dither bit per sample to the quantizer, filters and decimates by
+16 to one 18-bit sample per clk_d4 cycle for the DFE, and estimates the
+noise transfer function by correlating the dither with the samples at 24
+lags. Firmware reads the estimate through a register port and writes
+post-filter taps and loop codes for 16 tuning states, and four sticky
+tracking limit flags in STATUS (bits 23:20) report a loop code held at its
+limit. The block is implemented flat on ASAP7 as `outflow_dec`, with 16
+fakeregfile_64x64 and 2 fakeram7_256x32 macros.
 
-Release 1.3 adds four sticky tracking limit flags to STATUS (bits 23:20)
-as a functional ECO on the routed database of release 1.2. The RTL,
-testbench, constraints and flow of release 1.2 are frozen; the change
-lives in `eco/` as patches to a copy of the sources and as a scripted ECO
-stage on 1.2's routed database, with its own sign-off configuration
-`signoff/outflow_dec_eco.toml`. The hand-off of release 1.3 is the ECO
-database and the views written from it (`build/eco/views/`). Release 1.3
-is signed off (run G15, commit 2e9960d, see Status).
+Release 2.0 carries the tracking limit flags of release 1.3 in its sources
+and is built as one database for two grades: clk_fs at 1105.92 MHz, the
+specification's grade, and at 1228.8 MHz. The flow implements at 1228.8 MHz,
+and `signoff/outflow_dec.toml` and `signoff/outflow_dec_1229.toml` sign the
+same database off at each grade. Release 2.0 is not signed off yet, and
+release 1.3 (commit 2e9960d, run G15) is the signed-off release (see
+Status).
+
+## Releases
+
+Each release is rebuilt from an empty build folder by checking out its
+commit and running its command.
+
+| Release | Content | Commit | Command | Run |
+|---|---|---|---|---|
+| 1.0 | first signed-off build | dc2e0a3 | `make signoff` | G5 |
+| 1.1 | scan, clock and repair fixes of the flow | 4be274a | `make signoff` | G12 (resumed from G11's stages) |
+| 1.2 | Liberty views of the block | 4fe7709 | `make signoff`, then `signoff run signoff/outflow_dec.toml --release` | G13 (figures equal to G12's), R1 |
+| 1.3 | tracking limit flags, as a functional ECO on release 1.2's routed database | 2e9960d | `make signoff`, then `signoff run signoff/outflow_dec_eco.toml --release` | G15, R2 |
+| 2.0 | the flags in the sources, one database signed off at 1105.92 and 1228.8 MHz | not released | `make signoff`, then `signoff run` of each configuration with `--release` | not made |
 
 ![Routed block, run G12: lag arrays red, capture orange, post-filters yellow, decimators green and blue, banks magenta beside the grey macros, retune teal, clock buffers black](runs/g12_final.png)
 
