@@ -6,10 +6,11 @@ Outflow-DEC Integration Notes
 receive ADC. The transceiver carries four identical copies, one per receive
 chain. Each copy sits between the modulator on its west edge and the DFE on
 its east edge, and takes its register port, tuning state, clocks, resets and
-scan from the north. The function and floorplan are given in Outflow-DEC
-Specification, and the behaviour at the ports and registers in Outflow-DEC
-Interface. Figures measured on the block are collected in
-`Measured figures`_, each with the run that made it.
+scan from the north. One layout and one set of views serve two grades of
+clk_fs, 1105.92 MHz and 1228.8 MHz. The function and floorplan are given in Outflow-DEC Specification,
+and the behaviour at the ports and registers in Outflow-DEC Interface.
+Figures measured on the block are collected in `Measured figures`_, each
+with the run that made it.
 
 
 Block outline
@@ -17,7 +18,9 @@ Block outline
 
 The origin is the lower left corner of the die. The outline was fixed at RTL
 freeze (Outflow-DEC Specification, section RTL freeze) and is the same in
-all runs since.
+all runs since. From release 2.0 the floorplan script sets it rather than
+deriving it from the netlist (Outflow-DEC Specification, section
+Floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -188,37 +191,52 @@ Clocks
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 26 18 18 14 12
 
    * - Clock
      - Source
-     - func
-     - shift
+     - func, 1105.92 MHz grade
+     - func, 1228.8 MHz grade
+     - shift, both grades
      - Setup / hold uncertainty (ps)
    * - clk_fs
      - port ``clk_fs``
      - 1105.92 MHz (0.904225 ns)
+     - 1228.8 MHz (0.813802 ns)
      - 100 MHz (10 ns), clocks all flops
      - 27 / 8
    * - clk_reg
      - port ``clk_reg``, asynchronous to clk_fs
      - 122.88 MHz (8.13802 ns)
+     - 122.88 MHz (8.13802 ns)
      - unused
      - 200 / 8
    * - clk_d2
      - divider, bypass mux output
-     - 552.96 MHz, clk_fs / 2
+     - 552.96 MHz (1.80845 ns), clk_fs / 2
+     - 614.4 MHz (1.627604 ns), clk_fs / 2
      - bypassed
      - 45 / 8
    * - clk_d4
      - divider, bypass mux output
-     - 276.48 MHz, clk_fs / 4
+     - 276.48 MHz (3.61690 ns), clk_fs / 4
+     - 307.2 MHz (3.255208 ns), clk_fs / 4
      - bypassed
      - 90 / 8
    * - dfe_clk
      - clk_d4 forwarded to port ``dfe_clk``
      - 276.48 MHz
+     - 307.2 MHz
      - the shift clock
      - 90 / 8 (27 / 8 in shift)
+
+One routed layout serves both grades. The clocks keep their names,
+sources, relations and uncertainties at both, and only the period of
+clk_fs, and with it those of the divided clocks, differs. The block is
+implemented at 1228.8 MHz and signed off at each grade with a sign-off
+configuration of its own (Outflow-DEC Specification, section Clocks and
+modes). A chip that runs clk_fs at 1105.92 MHz uses the constraints of that
+grade and the same layout and views.
 
 clk_d2 and clk_d4 are made inside the block by a two-bit divider on clk_fs
 at the clock root, and each rising edge of clk_d4 coincides with a rising
@@ -256,7 +274,11 @@ counted from the ``clk_fs`` port through the divider. The measured latency of
 each clock at SS and FF, of ``dfe_clk`` at its port against the clk_d4
 registers that launch the DFE data, and the skew at each crossing are given
 in Outflow-DEC Clock Table, which ``make clock_table`` writes for the run it
-names.
+names. The table is that of run G15, on the database of release 1.3, until
+the release run of 2.0 writes it for the new layout. Latency and skew do not
+depend on the period, so they serve both grades. The rows against the
+bounds of one clk_d4 period give the bound at the period of the run
+(3,616.9 ps in run G15), and the bound at 1228.8 MHz is 3,255.2 ps.
 
 The port budgets count from the clock edge at the port registers of the
 block, not at the clock pin. The clk_fs registers of the modulator must
@@ -283,20 +305,27 @@ BUFx4_ASAP7_75t_R, and each output drives 10 fF. In shift mode the budgets
 count from clk_fs at 10 ns, except at the DFE outputs, which keep counting
 from ``dfe_clk``.
 
+The budgets of the modulator, DFE, gain controller and register ports stay
+in nanoseconds at both grades, because the timing of those neighbours does
+not scale with the rate. The scan port budgets of func mode and the reset
+bounds follow from the period and are given per grade.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 34 8 16 12 12
+   :widths: 16 28 7 13 12 12 12
 
    * - Interface
      - Ports
      - Dir
      - Clock (func)
-     - func (ns)
+     - func, 1105.92 MHz (ns)
+     - func, 1228.8 MHz (ns)
      - shift (ns)
    * - modulator samples
      - ``mod_i_sample``, ``mod_q_sample``
      - in
      - clk_fs
+     - 0.35
      - 0.35
      - 4.0
    * - dither and strobe
@@ -304,11 +333,13 @@ from ``dfe_clk``.
      - out
      - clk_fs
      - 0.36
+     - 0.36
      - 4.0
    * - loop codes
      - ``mod_i_loop``, ``mod_q_loop``
      - out
      - clk_d4
+     - 1.6
      - 1.6
      - 4.0
    * - DFE outputs
@@ -316,11 +347,13 @@ from ``dfe_clk``.
      - out
      - ``dfe_clk`` at its pin
      - 1.6
+     - 1.6
      - 4.0
    * - tuning state
      - ``tune_state``
      - in
      - clk_d4
+     - 1.8
      - 1.8
      - 4.0
    * - register requests
@@ -328,11 +361,13 @@ from ``dfe_clk``.
      - in
      - clk_reg
      - 3.6
+     - 3.6
      - 4.0
    * - register responses
      - ``reg_ack``, ``reg_rdata``
      - out
      - clk_reg
+     - 3.6
      - 3.6
      - 4.0
    * - scan, chains 0 to 9
@@ -340,23 +375,27 @@ from ``dfe_clk``.
      - in, out
      - clk_fs
      - 0.362
+     - 0.326
      - 4.0
    * - scan, chain 10
      - ``scan_in[10]``, ``scan_out[10]``
      - in, out
      - clk_d2
      - 0.723
+     - 0.651
      - 4.0
    * - scan, chains 11 to 14
      - ``scan_in[14:11]``, ``scan_out[14:11]``
      - in, out
      - clk_d4
      - 1.447
+     - 1.302
      - 4.0
    * - scan, chain 15
      - ``scan_in[15]``, ``scan_out[15]``
      - in, out
      - clk_reg
+     - 3.255
      - 3.255
      - 4.0
    * - resets
@@ -364,17 +403,27 @@ from ``dfe_clk``.
      - in
      - asynchronous
      - 3.617 to the first synchronizer stage
-     - 3.617
+     - 3.255 to the first synchronizer stage
+     - 3.617 or 3.255, as in func at the same grade
    * - test controls
      - ``test_mode``, ``scan_en``
      - in
      - static
      - held at 0
+     - held at 0
      - held at 1
 
-A scan port budget is 40% of the period of its chain's clock. The reset
-bound is one clk_d4 period from the pin to the first synchronizer stage,
-with clock latency ignored and no hold check.
+A scan port budget in func mode is 40% of the period of its chain's clock,
+for example 0.4 x 0.904225 ns = 0.362 ns on clk_fs at 1105.92 MHz and
+0.4 x 0.813802 ns = 0.326 ns at 1228.8 MHz. clk_reg does not change with
+the grade, so chain 15 keeps 0.4 x 8.13802 ns = 3.255 ns at both. The reset
+bound is one clk_d4 period from the pin to the first synchronizer stage
+(3.617 ns at 1105.92 MHz and 3.255 ns at 1228.8 MHz), with clock latency
+ignored and no hold check. The shift mode keeps this bound of its grade's
+clk_d4 period, although its own clock runs at 10 ns. The same bound of one
+clk_d4 period holds the crossings of the register handshake inside the
+block (Outflow-DEC Specification, section Crossings and timing
+exceptions).
 
 The loop codes change only on clk_d4 rising edges. The modulator runs on
 clk_fs and must capture them in a register enabled by ``mod_d4_phase``,
@@ -489,13 +538,26 @@ The IR analysis feeds each M7 strap at points no more than 20 um apart on
 each rail (seven points along each strap, written into the sign-off
 configuration by ``flow/power_sources.tcl``). The top grid must reach each
 M7 strap from M8 at that pitch or closer, or the analysis must be repeated
-at the pitch of the top grid. The analysis counts each fakeregfile_64x64
-at 0.5 mW and each fakeram7_256x32 at 0.2 mW, as the specification states.
+at the pitch of the top grid. Each grade is analysed at its own rate. The
+analysis counts each fakeregfile_64x64 at 0.5 mW and each fakeram7_256x32
+at 0.2 mW at 1105.92 MHz, as the specification states, and at 0.56 mW and
+0.23 mW at 1228.8 MHz, the same figures scaled by 1228.8 / 1105.92 and
+rounded up.
 
 The static drop limit is 2.5% of 0.63 V (15.75 mV) per rail, from the chip
 supply to the cells. The drops of the chip grid and of the block add, so
 the chip grid up to the feed points may take 2.5% less the measured drop of
-the block. Both figures are in `Measured figures`_.
+the block. Both grades share one layout, and the 1228.8 MHz grade draws
+more current, so the chip's share at both grades is 2.5% less the measured
+drop of the 1228.8 MHz grade. A chip that runs the block at 1105.92 MHz
+keeps the same share.
+
+The drop of release 2.0 at 1228.8 MHz is not measured yet. It will come
+from the release run of 2.0, and the share follows from it. Until then the
+figure in force is release 1.3's, 1.13% at 1105.92 MHz in run G15, which
+leaves the chip 1.37% (8.6 mV). That share belongs to release 1.3 and must
+not be taken for release 2.0, whose current at 1228.8 MHz is about 11%
+higher, so its drop is expected to be larger.
 
 
 Scan
@@ -510,14 +572,17 @@ mode constrains the scan ports and the other clocked ports at 4.0 ns in
 and out (see `Port budgets`_).
 
 The scan flops have only an inverted output, so a chain inverts its data
-once per flop. The table is taken from ``build/outflow_dec/scan_chains.tsv``,
-which the scan stitch of the flow writes, and its lengths are those of runs
-F2 to G3 and of runs G12 to G15. The order of the flops is in ``build/outflow_dec/scan_order.txt``.
-Release 1.3 adds its 8 new flops to chain 14, which then holds 432 flops
-with an even number of inversions; only the links that take new flops
-change, and the released hold buffers on the chain's links stay. The ECO
-writes its own table and order to ``build/eco/layout/scan_chains.tsv`` and
-``scan_order.txt`` (run G15).
+once per flop. The flow stitches every flop after global placement, so the
+chains are rebuilt in each build, and their lengths and order are those of
+the run named. The scan stitch writes them to
+``build/outflow_dec/scan_chains.tsv`` and
+``build/outflow_dec/scan_order.txt``.
+
+The table gives the lengths of release 1.2, the same in runs F2 to G3 and
+G12 to G15. In release 1.3 the ECO added its 8 flops to chain 14, which held
+432 flops (run G15). In release 2.0 the flops of the tracking limit flags
+are stitched with all the others, so its chain lengths will come from its
+release run, which has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -540,7 +605,7 @@ writes its own table and order to ``build/eco/layout/scan_chains.tsv`` and
      - odd
    * - 11 to 14
      - clk_d4
-     - 424 each; chain 14 432 from release 1.3
+     - 424 each (chain 14 432 in release 1.3, run G15)
      - even
    * - 15
      - clk_reg
@@ -548,22 +613,25 @@ writes its own table and order to ``build/eco/layout/scan_chains.tsv`` and
      - odd
 
 
-Release 1.3
-===========
+Releases
+========
 
-Release 1.3 changes no port, pin, pin order, outline or clock of the block.
-Its only change at the interface is bits 23:20 of STATUS, the tracking
-limit flags (see Outflow-DEC Interface, section Register map), and its only
-change at test is the length of scan chain 14 (see `Scan`_). Its hand-off
-views are written from the ECO database to ``build/eco/views/`` under the
-same file names as below (``make eco_views``). Release 1.3 is signed off:
-in run G15 (commit 2e9960d) sign-off of the ECO database ended in SIGNOFF
-PASS and its release run passed, and the Liberty views of the ECO database
-passed their comparison at SS and FF. The ECO's router gave 280 of the
-block's 1,408 clock nets and 114 other held nets other wiring than in
-release 1.2, with the same cells and pins; the clock table of the ECO
-database (Outflow-DEC Clock Table, run G15) met every target, with clk_d4
-at 67.9 ps of skew over 1,722 sinks and clk_fs/clk_d4 at 62.3 ps at SS.
+Release 2.0 carries the tracking limit flags of release 1.3 in its sources,
+as bits 23:20 of STATUS (see Outflow-DEC Interface, section Register map),
+and adds the 1228.8 MHz grade. Against releases 1.2 and 1.3 it changes no
+port, pin, pin order, outline, macro or clock. The ports of the RTL and
+their widths are those of both releases, the pins and macros are placed by
+the same commands of the floorplan script, and the clocks keep their names, sources,
+relations and uncertainties. At 1105.92 MHz their periods are those of
+releases 1.2 and 1.3, and the 1228.8 MHz grade shortens the periods only.
+A top built for release 1.2 or 1.3 therefore takes release 2.0 in the same
+slot.
+
+Release 1.3 added the flags as a functional ECO on the routed database of
+release 1.2 and was signed off in run G15 (commit 2e9960d). It stays
+buildable from that commit. Release 2.0 builds the whole block again from
+its sources, so its cells, placement, clock trees and routing are new, and
+its views replace those of release 1.3.
 
 
 Hand-off views
@@ -571,7 +639,10 @@ Hand-off views
 
 ``make views`` builds the views below from the finished database and
 writes them to ``build/outflow_dec/``. It runs the flow up to the finished
-database where that is not built yet.
+database where that is not built yet. One set of Liberty views, abstract,
+GDS, netlist and SPEF serves both grades, since the layout is the same and
+port timing carries no period. Only the constraints are written per mode
+and grade.
 
 .. list-table::
    :header-rows: 1
@@ -603,25 +674,39 @@ database where that is not built yet.
      - ``6_final_SS.spef``, ``6_final_FF.spef``
      - parasitics of the routed block from the kit's one set of
        extraction rules, so both files are the same
-   * - SDC
-     - ``6_final_func.sdc``, ``6_final_shift.sdc``
-     - constraints of the functional and the shift mode
+   * - SDC, 1105.92 MHz
+     - ``6_final_func_1106.sdc``, ``6_final_shift_1106.sdc``
+     - constraints of the functional and the shift mode, clk_fs at
+       904.225 ps
+   * - SDC, 1228.8 MHz
+     - ``6_final_func_1229.sdc``, ``6_final_shift_1229.sdc``
+     - constraints of the functional and the shift mode, clk_fs at
+       813.802 ps
 
-The SDC files are unchanged copies of ``constraints/func.sdc`` and
-``constraints/shift.sdc``. Each holds the clocks of its mode, the case
-analysis of ``test_mode`` and ``scan_en``, the derates, the drivers and
-loads, the port budgets and the reset bounds, and the functional file also
-holds the exceptions of the clk_reg handshake and of the snapshot bus. They
-name pins inside the block, so they serve timing of the block with its
-netlist and SPEF. Both files begin by sourcing ``/opt/signoff/sdc.tcl``,
-which is installed with the ``signoff`` command and is part of neither the
-repository nor the views. Its procedure ``at_mean_arrival`` gives each port
-budget on a clock its reference, the clock and the register clock pin
-nearest the mean latency of that clock (``-clock`` and ``-reference_pin``),
-and it measures that latency through the Tcl interface of OpenSTA. The files
-therefore load only in OpenROAD or OpenSTA where that file is installed. For
-any other tool, each call of ``at_mean_arrival`` must be replaced by the
-clock and reference pin that it returns on the final database.
+Each SDC file is ``constraints/func.sdc`` or ``constraints/shift.sdc``
+unchanged, with the line ``set ::FS_PERIOD_PS 904.225`` or
+``set ::FS_PERIOD_PS 813.802`` ahead of it. That variable is the period of
+clk_fs in ps. In the functional file the divided clocks, the scan port budgets, the
+bounds of one clk_d4 period and the snapshot multicycle follow from it, and
+in the shift file only the reset bounds do. A tool that reads
+``constraints/func.sdc`` or ``constraints/shift.sdc`` directly must set
+``::FS_PERIOD_PS`` (or the environment variable ``FS_PERIOD_PS``) first,
+because the file stops with an error when neither is set.
+
+Each file holds the clocks of its mode, the case analysis of ``test_mode``
+and ``scan_en``, the derates, the drivers and loads, the port budgets and
+the reset bounds, and the functional file also holds the exceptions of the
+clk_reg handshake and of the snapshot bus. They name pins inside the block,
+so they serve timing of the block with its netlist and SPEF. After the
+period line every file sources ``/opt/signoff/sdc.tcl``, which is installed
+with the ``signoff`` command and is part of neither the repository nor the
+views. Its procedure ``at_mean_arrival`` gives each port budget on a clock
+its reference, the clock and the register clock pin nearest the mean latency
+of that clock (``-clock`` and ``-reference_pin``), and it measures that
+latency through the Tcl interface of OpenSTA. The files therefore load only
+in OpenROAD or OpenSTA where that file is installed. For any other tool,
+each call of ``at_mean_arrival`` must be replaced by the clock and reference
+pin that it returns on the final database.
 
 The Liberty views are written by ``flow/port_liberty.tcl`` from the
 block's own timing. For each corner one OpenROAD session reads the final
@@ -632,7 +717,11 @@ of the SDC stay in (0.95 and 1.05 on all cells and nets, 0.90 and 1.10 on
 the macros), so the arcs already carry the on-chip variation of the block.
 With several corners loaded in one session the fast view would take the
 slow delays, so each corner has a session of its own. No TT view and no
-view of the shift mode is written.
+view of the shift mode is written. The session reads the functional SDC at
+the flow's period of 813.802 ps. The arcs hold delays and setup and hold
+times at the pins, none of which depends on the period, so the views serve
+both grades, and the top applies the period of its own grade through its
+own clocks.
 
 The session times the port paths at three transitions of the clock pins
 (10, 30 and 60 ps), five transitions of the other inputs (10, 40, 100, 150
@@ -710,9 +799,10 @@ spread out again.
 
 The resets carry the setup time of their first synchronizer stage. Inside
 the block each is bounded by one clk_d4 period from the pin to that stage
-with clock latency ignored, and the top bounds its reset paths in the same
-way, with ``set_max_delay -ignore_clock_latency`` and ``set_false_path
--hold``.
+with clock latency ignored (3.617 ns at 1105.92 MHz and 3.255 ns at
+1228.8 MHz), and the top bounds its reset paths in the same way at the
+period of its grade, with ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``.
 
 A top that reads the views must do the following:
 
@@ -793,7 +883,8 @@ Analyses at hand-off
      - Scope
    * - static timing
      - Both modes at SS, TT and FF with 5% OCV, on parasitics extracted
-       from the routed layout.
+       from the routed layout, at each grade under its own sign-off
+       configuration.
    * - signal integrity
      - Not run. No timing figure includes crosstalk delay or noise.
    * - DRC
@@ -809,8 +900,9 @@ Analyses at hand-off
      - Not analysed, because the kit has no antenna rules. The abstract
        carries no antenna data.
    * - IR drop
-     - Static, at the power of the bench workload, with the feed points of
-       `Power grid`_. Dynamic drop and current density were not analysed.
+     - Static, at the power of the bench workload at each grade's rate,
+       with the feed points of `Power grid`_. Dynamic drop and current
+       density were not analysed.
    * - macros
      - Black boxes for DRC and LVS, with typical timing only.
    * - scan
@@ -822,12 +914,20 @@ The measured outcome of each is in `Measured figures`_.
 Measured figures
 ================
 
+Release 2.0's figures, at both grades, will come from its release run,
+which has not been made. Until then every figure below is that of the run
+named, on the database of release 1.1 and 1.2 (run G12) or of release 1.3
+(run G15), with clk_fs at 1105.92 MHz. No figure of release 2.0 has been
+measured, and none at 1228.8 MHz.
+
 Run G12 is a ``make signoff`` on commit 4be274a (release 1.1) whose build
 resumed from the stages of run G11, a ``make signoff`` from an empty build
 folder on commit 2851b70, at the repair on the routed database; both are
 recorded in Runs G11 and G12: the release 1.1 flow to sign-off. Sign-off
 ended in SIGNOFF PASS, and the project's own checks and clock table met
-every target.
+every target. Runs G13 to G15 rebuilt release 1.2 with every figure equal.
+Run G15 also built and signed off the ECO of release 1.3, as recorded in
+Run G15: release run of release 1.2 and its ECO of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -852,19 +952,25 @@ every target.
      - met at SS, TT and FF
      - G12 sign-off
    * - insertion delay and skew
-     - Outflow-DEC Clock Table (every target met; clk_fs/clk_d4 crossing
-       61.1 ps at SS)
-     - G12
+     - every target met, with the clk_fs/clk_d4 crossing at 61.1 ps at SS
+       in G12 and 62.3 ps in G15 (Outflow-DEC Clock Table, run G15)
+     - G12, G15
    * - power, bench workload
      - 48.6 mW at SS (about 77 mA per rail), an estimate since it includes
        the macros' stated power (36.0 mW)
      - G12 sign-off
-   * - static IR drop, worst rail
+   * - static IR drop, worst rail, release 1.2
      - 1.13% (7.12 mV)
      - G12 sign-off
-   * - share of the drop left to the chip
+   * - static IR drop, release 1.3
+     - 1.13%
+     - G15 sign-off
+   * - share of the drop left to the chip, release 1.3
      - 2.5% less 1.13%, or 1.37% (8.6 mV)
-     - from G12
+     - from G12 and G15
+   * - static IR drop at 1228.8 MHz and the chip's share, release 2.0
+     - not measured yet
+     - release run of 2.0, not made
    * - DRC
      - no marker in judged rules; 19,855 markers in rules that stock
        blocks break, not judged
@@ -879,8 +985,8 @@ every target.
      - 54,544 standard cells, 5,892 taps, 18 macros
      - G12
    * - scan chain lengths
-     - table in `Scan`_
-     - G3, G12 alike
+     - table in `Scan`_ (chain 14 432 flops in release 1.3)
+     - G3, G12 alike; G15
    * - Liberty against the block
      - 18,624 figures per corner at SS and FF, none over 5 ps, optimistic
        or missing; worst 4.13 ps
