@@ -81,7 +81,8 @@ module reg_port #(
     READY,
     REQUESTING,
     ACKNOWLEDGED,
-    CLOSING
+    CLOSING,
+    WITHDRAWN
   } request_state_t;
 
   typedef enum logic [1:0] {
@@ -179,10 +180,20 @@ module reg_port #(
           end
         end
         REQUESTING: begin
-          if (ack_synced) begin
+          if (!reg_req) begin
+            request_state <= WITHDRAWN;
+          end else if (ack_synced) begin
             reg_rdata <= read_data;
             reg_ack <= 1'b1;
             request_state <= ACKNOWLEDGED;
+          end
+        end
+        // only a reset of the requester drops a request before its acknowledge, and rst_reg arrives two edges
+        // after the pin, so the acknowledge is never raised where a request made after a short pulse could take it
+        WITHDRAWN: begin
+          if (ack_synced) begin
+            req_level <= 1'b0;
+            request_state <= CLOSING;
           end
         end
         ACKNOWLEDGED: begin

@@ -196,28 +196,24 @@ built-in `read_slang`; OpenROAD; KLayout in batch mode (GDS); Verilator 5;
 Icarus Verilog; Python 3; tclsh; GNU make, patch and taskset.
 
 The test command is `make check`, which `.ci/run` calls. It runs signoff's
-lock, design, bench, coverage and mutants checks, the same checks but
-coverage of the ECO configuration on the patched copy (`make eco_function`),
-the flow through placement, the floorplan check on the stitched placement
+lock, design, bench, coverage and mutants checks for each grade
+(`make function function_1229`), the flow through placement, the floorplan check on the stitched placement
 and on a copy with a macro turned by 90 degrees (which must fail),
-`signoff run --early` on the stitched placement, and the project's own
-checks on the placement. It took about 13 minutes on 14 processors for
-commit 2a55d51 in a clean clone with an empty home folder, and OpenROAD
-runs four threads there.
+`signoff run --early` of each grade on the stitched placement, and the
+project's own checks on the placement. OpenROAD runs four threads there.
 A check's bad input prints the misses that it finds and then a line saying
 that it was rejected, as it must be. The signoff runs end in
 SIGNOFF PARTIAL, because they run only some checks, and the lock check
 reports N/A in a checkout that has no locked reference beside it
-(`signoff/outflow_dec.limits.toml` is the project's copy of the locked
-limits).
+(`signoff/outflow_dec.limits.toml` and `signoff/outflow_dec_1229.limits.toml`
+are the project's copies of the locked limits, and `tb/pending` that of the
+locked list of open items, whose one row `*` leaves the open items of
+release 2.0 to the Status section below).
 
 | Command | What it does |
 |---|---|
-| `make check` | the CI checks above, with the ECO configuration's lock, design, bench and mutants on the patched copy (`make eco_function`) |
-| `make signoff` | release 1.2's flow to GDS and its views, then the ECO of release 1.3 on its routed database, `signoff run` of both configurations, the ECO database's views and Liberty comparison, and the own checks and clock table of both databases (`SIGNOFF_ARGS=--record` records the figures); the clock table of the ECO database is written to `doc/clock_table.rst`, that of 1.2 to `build/outflow_dec/reports/clock_table.rst` |
-| `make eco_copy eco_netlist` | the patched copy of the sources in `build/eco/src` (`eco/*.patch`) and its netlist from the frozen synthesis script |
-| `make eco_layout` | the ECO stages on 1.2's final database, `build/eco/layout/7_1_netlist` to `7_final` |
-| `make eco_views eco_liberty_compare eco_checks` | the hand-off views of the ECO database, their Liberty comparison, and the own checks and clock table on it, through the released rules in `build/eco/views` |
+| `make check` | the CI checks above |
+| `make signoff` | the flow to GDS and its views, `signoff run` of the 1228.8 MHz and then the 1105.92 MHz configuration on the one database (`SIGNOFF_ARGS=--record` records the figures), the Liberty comparison, and the own checks and clock table on the final database, written to `doc/clock_table.rst` |
 | `make finish` | the flow to the filled, routed and repaired database, its netlist and its GDS |
 | `make views` | the hand-off views below; it runs the flow to the final database first if that is not built |
 | `make liberty_compare` | every figure of every port of the Liberty views, early and late at SS and FF, read by a one-cell top as `doc/integration.rst` gives, against the block's flat timing at 16 conditions between the table points: within 5 ps and never optimistic (`liberty_compare_bad` must reject `reg_rdata[0]` scaled by 1.05 and by 0.99) |
@@ -230,9 +226,7 @@ limits).
 From an empty build folder, on a machine of 15 processors (AMD EPYC,
 2.45 GHz) and 47 GB, `make signoff` took about 145 minutes on eight
 processors in run G11, the Liberty views (about 25 minutes) and
-sign-off's run (about 11 minutes) included, and 156 minutes with the ECO
-of release 1.3 in run G15, whose first routing stage took about 21
-minutes; detailed route and the
+sign-off's run (about 11 minutes) included; detailed route and the
 repair's second detailed route took about 35 and 40 minutes. Detailed route peaks
 at about 20 GB of memory, and the build folder ends at about 2.5 GB
 (`build/signoff` adds its own reports). The backend stages and the clock
@@ -250,7 +244,7 @@ The views are written to `build/outflow_dec/`:
 | `6_final.lef` | abstract LEF: pins, obstructions up to M7, VDD and VSS on the M7 straps |
 | `6_final_SS_max.lib`, `6_final_SS_min.lib`, `6_final_FF_max.lib`, `6_final_FF_min.lib` | Liberty views of the functional mode, late (`read_liberty -max`) and early (`-min`) at each corner, written by `flow/port_liberty.tcl` from the block's own port timing with its derates, one corner a session; estimates, since the SRAM macros have typical timing only |
 | `6_final_SS.spef`, `6_final_FF.spef` | parasitics; one set of extraction rules serves both corners, so the two files are equal |
-| `6_final_func.sdc`, `6_final_shift.sdc` | the block's constraints per mode; they source `/opt/signoff/sdc.tcl` for its clock helpers, so they load where the `signoff` command is installed |
+| `6_final_func_1106.sdc`, `6_final_shift_1106.sdc`, `6_final_func_1229.sdc`, `6_final_shift_1229.sdc` | the block's constraints per mode and grade, each the mode's file with clk_fs's period (`FS_PERIOD_PS`, in ps) set ahead of it; they source `/opt/signoff/sdc.tcl` for its clock helpers, so they load where the `signoff` command is installed |
 | `6_final.v` | final netlist |
 
 The backend stages after placement are `cts`, `hold`, `grt`, `grt_hold`,
@@ -264,48 +258,20 @@ session of its own (`5_1_grt` to `5_1_grt_shift_SS`). The repair on the
 routed database (`flow/eco.tcl`) rebalances the clk_fs crossing registers
 on extracted parasitics, aiming 10 ps under the tree stage's goal, mends slew and setup at SS by swaps of the same
 footprint, and adds hold buffers at FF in both modes to an 8 ps margin with
-`scan_en` free (`5_3_eco_setup` to `5_4_eco_shift`). Each session routes
+`scan_en` free (`5_3_eco_setup` to `5_4_eco_shift`); in shift mode the
+capture pins of every path between two clock trees take 8 ps more hold
+uncertainty, since func mode does not balance those trees against each
+other. Each session routes
 the nets that it creates or changes globally and stops if a net is left
-without guides. A last session at SS (`5_5_eco`) judges slew on the
-global route of every net, upsizes the drivers that miss, and routes the
+without guides. A last session at SS (`5_5_eco`) routes the whole block
+globally, judges slew on that route with every net's guides reaching all
+its pins (it stops on EST-0026), upsizes the drivers that miss, and routes the
 block again in detail from its guides. The nets that each session
 created and changed are in `reports/5_*_nets.txt`. The swap stage
 (`flow/eco_swap.tcl`) then gives drivers of pins within 10% of the slew
 limit their SLVT flavour, moves cells of hold paths within 10 ps to a
 slower threshold flavour, and takes back any such swap on a setup path
 at SS within 3 ps. None of these swaps needs a new wire.
-
-The ECO stages of release 1.3 (`eco/eco.mk`) start from
-`build/outflow_dec/6_final.odb`. `eco/netlist_patch.py` compares the
-netlist of the patched copy with the released one, and lists the fan-in
-cones of the new registers and of those whose cone reaches a new register,
-down to registers, macros and ports. It leaves abc's buffers out and
-reuses a released gate of the same function on the same inputs. The
-netlist stage (`7_1_netlist`) copies the cones into the database, makes
-the new registers scan flops and removes the gates that no longer drive
-anything. The placement stage (`7_2_place`) places the new cells beside
-their unit with every other cell locked and clear of every net's M1 and
-M2 shapes, hangs the new flops on the nearest clk_d4 leaf with no clock
-gate above it, stitches them into the clk_d4 chain that passes nearest,
-changing only the links that take them so that the released hold buffers
-on the chain stay, and writes its own `scan_chains.tsv` and
-`scan_order.txt`. The routing stage (`7_3_route`) takes up the nets that
-the ECO created or changed and routes them with the router's incremental
-route on the database: every other net keeps its wires and guides, the
-changed nets get guides from an incremental global route (a net that an
-earlier stage created is made again under its name, since the
-incremental route takes up only nets that it knows), `pin_access`
-computes access points for every pin, and the detailed route runs to its
-end and must leave no violation. Its first pass works over the whole
-block, so some held nets get new wiring too, which counts against the
-ECO's target of rerouted nets. Three repair sessions judge the changed
-paths on extracted parasitics (setup at SS, hold at FF in both modes) and
-add a buffer in front of a changed endpoint within 8 ps of a hold miss;
-the second routing stage (`7_7_route`) routes the nets of those buffers
-the same way, or takes its input as it stands when there are none, and
-`7_final` is streamed as the released flow streams. Release 1.2 alone is built with
-`make finish views` and signed off with
-`signoff run signoff/outflow_dec.toml`.
 
 Stages write `build/outflow_dec/` (databases, `logs/`, `reports/`,
 `objects/`) and restart when the content of their inputs changes
@@ -329,14 +295,13 @@ sign-off finds every wire and via of the database in the GDS.
 | `rtl/` | SystemVerilog, one module per file |
 | `macros/` | behavioral models of the two macros |
 | `model/` | the bit-exact reference model and the vector generator |
-| `tb/` | the self-checking top-level bench |
+| `tb/` | the self-checking top-level bench, the bypass bench and the locked list of open items |
 | `tests/cases/` | bench vectors (generated by `make cases`) and the bad inputs of the floorplan and own checks |
 | `tests/` | the own checks (`scan_shift`, `reset_x`, `reset_start`, `vt_share`) and their make fragment |
-| `constraints/` | `func.sdc` and `shift.sdc` |
+| `constraints/` | `func.sdc` and `shift.sdc`, which read clk_fs's period from `FS_PERIOD_PS` |
 | `flow/` | Yosys and OpenROAD scripts, make fragments |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration of each grade and the locked limits |
 | `doc/` | specification, interface, review table, integration notes, clock table |
 | `runs/` | the run table, run records, sign-off figures and the layout picture |
 | `.ci/run` | the CI entry, which installs what it needs and runs `make check` |
-| `design.json` | the design's description for sign-off |
-| `eco/` | release 1.3: the patches of the RTL, testbench, model and design description, the ECO stage's scripts and its make fragment |
+| `design.json`, `design_1229.json` | the design's description for sign-off at each grade |
