@@ -111,3 +111,9 @@ top = "outflow_dec_bypass_tb"
 files = ["tb/outflow_dec_bypass_tb.sv"]
 plusargs = ["+test=bypass"]
 timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "outflow_dec_regport_tb"
+files = ["tb/outflow_dec_regport_tb.sv"]
+plusargs = ["+test=regport"]
+timescale = "1ns/1ps"
