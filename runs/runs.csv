@@ -38,3 +38,4 @@ E10,7d8fc12 to b50c66b; 7_7_route and 7_final from 85d2a28,"make eco_layout on G
 G15,2e9960d,"make signoff of release 1.2 and its ECO from an empty build folder, one commit",24,54610,56.24,187.218 x 116.910,78.5,0,9.5,3544.1,9.8,0,"routing, deck and LVS clean in both","1.2: SIGNOFF PASS, 28 passed; ECO: SIGNOFF PASS, 29 passed; 86 cells added, 20 removed, 598 nets rerouted; own checks, clock tables and Liberty comparison met; 156 min"
 R2,2e9960d,"signoff --release of the ECO configuration on G15",24,54610,56.24,187.218 x 116.910,78.5,0,9.5,3544.1,9.8,0,"routing, deck and LVS clean","SIGNOFF PASS, 30 passed with record; release 1.3"
 S1,2e9960d,"STA of G15's release 1.2 database at 813.802 ps, SS and FF",24,54544,56.20,187.218 x 116.910,-11.8,-53.6,9.7,,,,,"8 failing endpoints, 335 within 90.4 ps, all clk_fs to clk_fs, 304 in the post-filters; reference +78.6 ps at 904.225 ps equals sign-off; hold unchanged by the period"
+H1,0da22c8,"first 2.0 build at 813.802 ps, both configurations in full",24,55415,56.51,187.218 x 116.910,25.2,0,8.2,3189.5,7.6,0,"routing, deck and LVS clean","trial: netlist before the register-port fix, so rtl and the 1228.8 MHz gatesim failed; 1105.92 MHz setup +115.6 ps; IR 1.25% at 1228.8 MHz, 1.13% at 1105.92 MHz"
