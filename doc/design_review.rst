@@ -269,7 +269,8 @@ operation at the new period, limits and mode changes, and the budgets.
        synthesis on, SLVT on the paths that need it, timing-driven
        placement and repair, and useful skew within the 80 ps targets.
      - the first timing of release 1.2's final database at 813.802 ps,
-       endpoints within 90.4 ps of zero by unit (run S1, not made yet);
+       endpoints within 90.4 ps of zero by unit (run S1: -11.8 ps over 8
+       endpoints, all in the post-filters and one lag group);
        the locked bench on the RTL and netlists; setup in the sign-off of
        both configurations in the release run (not made yet)
    * - SG-R2

@@ -38,6 +38,28 @@ commit and running its command.
 
 ## Targets and results
 
+### Release 2.0
+
+Figures of release 2.0 are from run H1, its first build (commit 0da22c8),
+at SS with 5% OCV unless a row says otherwise, one database judged by
+both configurations. H1's netlist predates the register port's fix, so
+these figures are not signed off; the release run will give them again.
+
+| Target | Specification | 1105.92 MHz | 1228.8 MHz | Run |
+|---|---|---|---|---|
+| setup, func, SS, TT and FF | met at each clock's period | +115.6, +283.0, +344.0 ps | +25.2, +192.6, +253.6 ps | H1 sign-off |
+| hold, func, SS, TT and FF | met | +28.0, +16.7, +8.2 ps | +28.0, +16.7, +8.2 ps | H1 sign-off |
+| hold, shift, SS, TT and FF | met | +28.0, +16.7, +7.6 ps | +28.0, +16.7, +7.6 ps | H1 sign-off |
+| setup, shift (10 ns) | met | +3551.2 ps | +3189.5 ps | H1 sign-off |
+| static IR drop | 2.5% per rail | 1.13% (7.12 mV) | 1.25% (7.88 mV) | H1 sign-off |
+| power (bench workload) | none | 48.5 mW | 53.5 mW | H1 sign-off |
+| utilization (cells, taps, macros over core) | 53% at floorplan | 53.03% at floorplan, 56.51% after routing | same database | H1 |
+| outline | die area at most 22,550 um2 | core 187.218 x 116.910 um, die 22,549.2 um2 | same database | H1 sign-off |
+| instances | about 50,000 | 55,415 placed cells, 49,633 synthesized | same database | H1 sign-off |
+| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; 99.3% of lines, 99.0% of branches; 29 of 30 and 18 of 20 | the limits run fails (open) | M2, H1 sign-off |
+
+### Releases 1.2 and 1.3
+
 Figures are from run G12 of release 1.1, a `make signoff` in a clean clone
 of commit 4be274a whose build resumed from run G11's stages (a `make
 signoff` from an empty build folder on commit 2851b70) at the repair on the
@@ -92,23 +114,42 @@ and its release run (R2) passed too.
 
 ## Status
 
-Release 1.3 adds the tracking limit flags as a functional ECO, and is
-signed off. Run G15, one `taskset -c 0-7 make signoff SIGNOFF_ARGS=--record
-CLOCK_TABLE_RUN=G15 BACKEND_CPUS=0-7` from an empty build folder in a clean
-clone of commit 2e9960d, built release 1.2 and its ECO in 2 hours 36
-minutes; both configurations ended in SIGNOFF PASS (28 and 29 checks
-passed), the own checks and clock tables of both databases passed beside
-their bad inputs, and the ECO views passed the Liberty comparison at SS
-and FF. `signoff run signoff/outflow_dec_eco.toml --release` on G15's
-build then passed (run R2). The ECO's first routing stage held the other
-nets as special wiring, to which the router applies no corner spacing, and
-left 70 corner-spacing markers of the router and 15 of the deck (runs E1
-to E7 and G14); the router's incremental route on the database, every
-other net keeping its wires and guides, clears them (runs E8 and E10),
-where rounds of blockages at the markers did not converge (run E9). Run
-E8 also showed that the ECO had bypassed seven released hold buffers of
-scan chain 14, which it now keeps. Release 1.2 alone is built and signed
-off as described under Use.
+Release 2.0 is not signed off yet, and release 1.3 (commit 2e9960d, run
+G15) is the signed-off release. The first build of 2.0 (run H1, commit
+0da22c8 with the routed-database stages of 94a640a) met setup at
+1228.8 MHz at SS with 25.2 ps and hold in both modes at every corner, and
+every sign-off check of both configurations passed but for those that its
+netlist, made before the register port's fix, and the locked bench's
+limits run fail (see the run record). Run S1 had timed release 1.2's
+database at the new period first: -11.8 ps over 8 endpoints in the
+post-filters and one lag group.
+
+The 1228.8 MHz configuration cannot end in SIGNOFF PASS while the locked
+bench stays as it is. Its limits run turns its own check of tracking steps
+off across a load and turns it on again only after three register
+accesses, and at 1228.8 MHz the first step of the new state, which the
+specification places 75 to 82 clk_d4 edges after the load ends (Outflow-DEC
+Specification, section Tracking), comes 3.6 to 9.0 ns before that. The
+register accesses take clk_reg time, which does not scale with the grade,
+so the same run passes at 1105.92 MHz by less than one clk_reg cycle.
+The bench is locked, so the run, and the coverage, mutants and gate-level
+runs that need it, are listed as open in `tb/pending`, the project's list
+of open items under the lock's one row `*`.
+
+The locked bench's resets run also failed at 1228.8 MHz on the RTL of
+release 1.3: a one-edge `rst_reg_n` pulse that interrupted a read let the
+read's acknowledge reach the requester's next request. The register port
+now closes a request that is withdrawn before its acknowledge without
+raising `reg_ack` (commit a856c3c), which every run of the locked bench
+passes at both grades; the register-port bench `tb/outflow_dec_regport_tb.sv`
+catches the one new mutant that this leaves (run M2).
+
+Release 1.3 added the flags as a functional ECO on release 1.2's routed
+database, with its patches, stages and configuration in `eco/` at commit
+2e9960d. Run G15 built release 1.2 and its ECO from an empty build folder
+and both configurations ended in SIGNOFF PASS, and the ECO's `--release`
+run (R2) passed; the records of runs E1 to E10, G14 and G15 describe its
+stages.
 
 Release 1.1 is signed off: run G12 (commit 4be274a) ended in SIGNOFF PASS
 with the own checks and the clock table passing, and the table above
@@ -136,41 +177,36 @@ them, so release 1.2 is signed off with the figures of G12.
 
 Open:
 
-- the shift-mode hold session raises the uncertainty only on the register
-  port's crossings with the clk_reg tree; the last route of every net took
-  up to 8.5 ps of hold from such a path (run G11), and other paths between
-  trees have not been seen to lose that much;
-- the slew session estimates nets from guides that miss some pins
-  (EST-0026), so a detour on such a net is judged on a partial route;
 - the Liberty comparison does not judge pin capacitances, and no TT or
   shift-mode view is written; the views rest on typical-only SRAM models
   and are estimates;
-- the limits run of the patched bench checks the one-edge delay through
+- the bench's limits run checks the one-edge delay through
   a STATUS read landing in the cycle of a set, which assumes that a load's
   one-edge delay of a write-back applies to its own stream only and that a
   read and a write raised at the same clk_reg phase reach the same clk_d4
   edge; a firmware write or a tracking disable in the step cycle cannot be
   told from one made earlier at the ports, so those drop cases are
   checked as a sweep in which both outcomes occur;
-- release 1.3: the router's incremental route works over the whole block
-  in its first pass, so 394 nets outside the ECO's list, 280 of the 1,408
-  clock nets among them, have other wiring than in release 1.2 (run E10);
-  the count is within the target of 1,200 rerouted nets and the clock table
-  was judged again on the ECO database, but a route that leaves held nets
-  as they stand was not found: the blockage rounds of run E9 did not
-  converge, and a non-default rule for the changed nets was not tried;
-- the ECO configuration's mutation run at release (run R2) counts the
-  design's own bench alone, and there mutant 13, the select of
-  `u_clock_reset.u_mux_d2` stuck at 0 at the select inverter of
-  `u_mux_reg` (`rtl/clock_mux.sv`), survives besides the three of run M1;
-  sign-off's own stimulus catches it, and the bench owes a test for it.
+- release 1.3 (run E10): the router's incremental route of the ECO worked
+  over the whole block in its first pass, so 394 nets outside the ECO's
+  list, 280 of the 1,408 clock nets among them, had other wiring than in
+  release 1.2; a route that leaves held nets as they stand was not found;
+- the mutation run at a release counts the design's own bench alone, and
+  there mutant 13 of run M2, the select of `u_clock_reset.u_mux_d2` stuck
+  at 0 at the select inverter of `u_mux_reg` (`rtl/clock_mux.sv`),
+  survives, since the locked main bench never sets `test_mode`; the
+  bypass bench catches it, and no new bench file can change the count at
+  a release;
+- the register-port bench does not try interrupted writes to the sums,
+  `rst_fs_n` during register traffic, or requests first raised while
+  `rst_reg_n` is low.
 
 Known notes of a passing run: `signoff run --early` notes that the
 multicycle paths of the snapshot bus (`constraints/func.sdc`, clk_fs to
 clk_d4) need the project's own proof, which is the pair of assertions in
 `lag_array` and `ntf_accum` that every bench run checks. The mutation run
 lists three survivors in `rtl/halfband_d2.sv`, which cannot change an
-output (see the run record of M1).
+output (see the run record of M2, which argues each line by line).
 
 The project's own checks run in CI on the placement and, under
 `make signoff`, on the final database, each beside a bad input that it must
