@@ -97,6 +97,21 @@ changes in the post-filter, the levers of run S1, were not needed. Shift-
 mode hold at FF came out at +7.6 ps, under the repair's 8 ps margin but
 met.
 
-Not run on H1: the own checks, the clock table and the Liberty comparison
-were started on its database after the release run had begun, and are
-not part of this record.
+The views, the Liberty comparison, the own checks and the clock table ran
+on H1's database afterwards (``make views liberty_compare`` and ``make
+own_checks clock_table clock_table_bad`` on the final database, four
+processors), and all passed beside their bad inputs:
+
+.. code-block:: text
+
+   SS: PASS: 18624 figures, 0 over 5.0 ps, 0 optimistic, 0 missing, 0 ports unexpectedly without a figure, 0 warnings
+   FF: PASS: 18624 figures, 0 over 5.0 ps, 0 optimistic, 0 missing, 0 ports unexpectedly without a figure, 0 warnings
+   scan_shift PASS: 16 chains, 5845 flops, 611 shift cycles
+   vt_share PASS: SLVT 1.52 % of 55415 cells, utilization 56.51 %
+   SS    clk_fs                             3497    255.7    328.5    292.9     72.8  latency 350, skew 80      ok
+   SS    clk_fs/clk_d4                      1160    305.3    370.7    322.0     65.4  skew 80, lead 60          ok (lead 33.4)
+
+The clk_fs to clk_d4 crossing skew of 65.4 ps at SS is 8.0% of the
+813.802 ps period (61.1 ps and 6.8% of 904.225 ps in G12). The bounded rows
+of the table are judged at the flow's period, one clk_d4 period of
+3,255.2 ps.
