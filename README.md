@@ -32,9 +32,7 @@ commit and running its command.
 | 1.3 | tracking limit flags, as a functional ECO on release 1.2's routed database | 2e9960d | `make signoff`, then `signoff run signoff/outflow_dec_eco.toml --release` | G15, R2 |
 | 2.0 | the flags in the sources, one database signed off at 1105.92 and 1228.8 MHz | not released | `make signoff`, then `signoff run` of each configuration with `--release` | not made |
 
-![Routed block, run G12: lag arrays red, capture orange, post-filters yellow, decimators green and blue, banks magenta beside the grey macros, retune teal, clock buffers black](runs/g12_final.png)
-
-![Run G15: release 1.2 (left) and its ECO of release 1.3 (right), cells faded by unit, the ECO's 86 new cells as green marks](runs/g15_eco.png)
+![Routed block of release 2.0, run G16: lag arrays red, capture orange, post-filters yellow, decimators green and blue, banks magenta beside the grey macros, retune teal, clock buffers black](runs/g16_final.png)
 
 ## Targets and results
 
