@@ -234,7 +234,9 @@ lock, design, bench, coverage and mutants checks for each grade
 (`make function function_1229`), the flow through placement, the floorplan check on the stitched placement
 and on a copy with a macro turned by 90 degrees (which must fail),
 `signoff run --early` of each grade on the stitched placement, and the
-project's own checks on the placement. OpenROAD runs four threads there.
+project's own checks on the placement. It took about 18 minutes on seven
+processors for commit 98e14fe in a clean clone with an empty home folder,
+and OpenROAD runs four threads there.
 A check's bad input prints the misses that it finds and then a line saying
 that it was rejected, as it must be. The signoff runs end in
 SIGNOFF PARTIAL, because they run only some checks, and the lock check
