@@ -4,7 +4,7 @@ Outflow-DEC Clock Table
 
 This page holds the measured insertion delay and skew of every clock of the block, at each crossing
 between clocks and against each set_max_delay bound, as written by ``make clock_table`` in run
-``G15``.
+``G16``.
 
 Latency is counted from the clock port to a register clock pin, midway between early and late
 arrival, and skew is the spread of the latencies in a row. A crossing row holds the registers of
@@ -29,179 +29,179 @@ The SS figures are taken at 0.63 V and 100 C from ``6_final.odb``, with parasiti
      - Verdict
    * - clk_fs
      - 3497
-     - 261.6
-     - 332.1
-     - 294.0
-     - 70.5
+     - 267.0
+     - 328.9
+     - 293.2
+     - 61.9
      - latency 350, skew 80
      - ok
    * - clk_d2
      - 547
-     - 298.3
-     - 304.4
-     - 301.7
-     - 6.1
+     - 289.2
+     - 294.0
+     - 292.4
+     - 4.9
      - latency 420, working 390, skew 80
      - ok
    * - clk_d4
      - 1722
-     - 306.6
-     - 374.4
-     - 338.2
-     - 67.9
+     - 308.8
+     - 365.9
+     - 337.4
+     - 57.1
      - latency 420, working 390, skew 80
      - ok
    * - clk_reg
-     - 93
-     - 169.4
-     - 233.5
-     - 196.5
-     - 64.1
+     - 94
+     - 185.6
+     - 233.4
+     - 207.5
+     - 47.8
      - skew 80
      - ok
    * - dfe_clk port
      - 1
-     - 334.6
-     - 334.6
-     - 334.6
+     - 324.4
+     - 324.4
+     - 324.4
      - -
      - latency 420, working 390
      - ok
    * - dfe_clk/clk_d4
      - 38
-     - 334.3
-     - 336.6
-     - 335.4
-     - 2.3
+     - 324.4
+     - 336.5
+     - 332.4
+     - 12.0
      - skew 80
      - ok
    * - clk_d4 side
      - 37
-     - 334.3
-     - 336.6
-     - 335.5
-     - 2.3
+     - 328.5
+     - 336.5
+     - 332.6
+     - 8.0
      - -
      - -
    * - clk_fs/clk_d2
      - 138
-     - 276.8
-     - 313.5
-     - 293.3
-     - 36.7
+     - 288.7
+     - 310.8
+     - 294.9
+     - 22.1
      - skew 80, lead 60
-     - ok (lead 25.4)
+     - ok (lead 3.7)
    * - clk_fs side
      - 69
-     - 276.8
-     - 313.5
-     - 284.5
-     - 36.7
+     - 288.7
+     - 310.8
+     - 297.4
+     - 22.1
      - -
      - -
    * - clk_d2 side
      - 69
-     - 300.1
-     - 304.4
-     - 302.2
-     - 4.3
+     - 289.8
+     - 294.0
+     - 292.4
+     - 4.2
      - -
      - -
    * - clk_fs/clk_d4
      - 1160
-     - 312.2
-     - 374.4
-     - 325.4
-     - 62.3
+     - 301.8
+     - 365.8
+     - 320.1
+     - 64.0
      - skew 80, lead 60
-     - ok (lead 26.7)
+     - ok (lead 36.3)
    * - clk_fs side
      - 773
-     - 312.2
-     - 332.1
-     - 318.6
-     - 19.9
+     - 301.8
+     - 328.9
+     - 311.2
+     - 27.1
      - -
      - -
    * - clk_d4 side
      - 387
-     - 321.3
-     - 374.4
-     - 338.8
-     - 53.1
+     - 326.5
+     - 365.8
+     - 338.1
+     - 39.2
      - -
      - -
    * - clk_d2/clk_d4
      - 144
-     - 299.5
-     - 338.1
-     - 318.3
-     - 38.6
+     - 289.5
+     - 340.2
+     - 312.9
+     - 50.8
      - skew 80
      - ok
    * - clk_d2 side
      - 72
-     - 299.5
-     - 302.4
-     - 301.1
-     - 2.9
+     - 289.5
+     - 293.8
+     - 292.4
+     - 4.3
      - -
      - -
    * - clk_d4 side
      - 72
-     - 333.1
-     - 338.1
-     - 335.4
-     - 5.0
+     - 327.9
+     - 340.2
+     - 333.3
+     - 12.3
      - -
      - -
    * - clk_d4 to clk_reg data
      - 32
-     - 139.2
-     - 180.4
-     - 157.0
+     - 137.2
+     - 175.7
+     - 159.7
      - -
-     - bound 3616.9
+     - bound 3255.2
      - ok
    * - clk_d4 to clk_reg synchronizer
      - 2
-     - 152.6
-     - 154.0
-     - 153.3
+     - 148.6
+     - 170.3
+     - 159.5
      - -
-     - bound 3616.9
+     - bound 3255.2
      - ok
    * - clk_reg to clk_d4 data
      - 45
-     - 187.3
-     - 364.4
-     - 260.9
+     - 195.3
+     - 451.9
+     - 268.1
      - -
-     - bound 3616.9
+     - bound 3255.2
      - ok
    * - clk_reg to clk_d4 synchronizer
      - 1
-     - 267.7
-     - 267.7
-     - 267.7
+     - 251.0
+     - 251.0
+     - 251.0
      - -
-     - bound 3616.9
+     - bound 3255.2
      - ok
    * - rst_fs_n to clk_fs synchronizer
      - 1
-     - 72.8
-     - 72.8
-     - 72.8
+     - 65.7
+     - 65.7
+     - 65.7
      - -
-     - bound 3616.9
+     - bound 3255.2
      - ok
    * - rst_reg_n to clk_reg synchronizer
      - 1
-     - 66.5
-     - 66.5
-     - 66.5
+     - 64.2
+     - 64.2
+     - 64.2
      - -
-     - bound 3616.9
+     - bound 3255.2
      - ok
 
 FF corner
@@ -222,177 +222,177 @@ The FF figures are taken at 0.77 V and 0 C from ``6_final.odb``, with parasitics
      - Verdict
    * - clk_fs
      - 3497
-     - 167.2
-     - 210.2
-     - 188.0
-     - 42.9
+     - 172.2
+     - 213.1
+     - 187.9
+     - 40.8
      - latency 350, skew 80
      - ok
    * - clk_d2
      - 547
-     - 186.9
-     - 191.0
-     - 188.9
-     - 4.1
+     - 182.0
+     - 185.6
+     - 184.2
+     - 3.6
      - latency 420, working 390, skew 80
      - ok
    * - clk_d4
      - 1722
-     - 194.5
-     - 243.4
-     - 220.2
-     - 49.0
+     - 195.1
+     - 238.0
+     - 219.7
+     - 42.9
      - latency 420, working 390, skew 80
      - ok
    * - clk_reg
-     - 93
-     - 98.7
-     - 137.5
-     - 114.7
-     - 38.7
+     - 94
+     - 106.2
+     - 132.1
+     - 118.4
+     - 25.9
      - skew 80
      - ok
    * - dfe_clk port
      - 1
-     - 203.3
-     - 203.3
-     - 203.3
+     - 196.0
+     - 196.0
+     - 196.0
      - -
      - latency 420, working 390
      - ok
    * - dfe_clk/clk_d4
      - 38
-     - 203.3
-     - 222.4
-     - 220.8
-     - 19.1
+     - 196.0
+     - 222.8
+     - 219.1
+     - 26.8
      - skew 80
      - ok
    * - clk_d4 side
      - 37
-     - 220.1
-     - 222.4
-     - 221.3
-     - 2.2
+     - 216.6
+     - 222.8
+     - 219.7
+     - 6.2
      - -
      - -
    * - clk_fs/clk_d2
      - 138
-     - 178.9
-     - 200.9
-     - 186.3
-     - 22.0
+     - 182.4
+     - 204.7
+     - 188.7
+     - 22.3
      - skew 80, lead 60
-     - ok (lead 10.4)
+     - ok (lead -0.3)
    * - clk_fs side
      - 69
-     - 178.9
-     - 200.9
-     - 183.3
-     - 22.0
+     - 184.5
+     - 204.7
+     - 193.1
+     - 20.2
      - -
      - -
    * - clk_d2 side
      - 69
-     - 187.9
-     - 191.0
-     - 189.3
-     - 3.1
+     - 182.4
+     - 185.4
+     - 184.3
+     - 3.0
      - -
      - -
    * - clk_fs/clk_d4
      - 1160
-     - 196.4
-     - 243.4
-     - 207.1
-     - 47.0
+     - 189.8
+     - 237.3
+     - 203.8
+     - 47.4
      - skew 80, lead 60
-     - ok (lead 22.0)
+     - ok (lead 27.6)
    * - clk_fs side
      - 773
-     - 196.4
-     - 210.2
-     - 201.5
-     - 13.7
+     - 189.8
+     - 213.1
+     - 197.0
+     - 23.2
      - -
      - -
    * - clk_d4 side
      - 387
-     - 204.1
-     - 243.4
-     - 218.4
-     - 39.3
+     - 209.5
+     - 237.3
+     - 217.4
+     - 27.7
      - -
      - -
    * - clk_d2/clk_d4
      - 144
-     - 187.1
-     - 223.8
-     - 204.9
-     - 36.7
+     - 182.1
+     - 226.2
+     - 202.3
+     - 44.1
      - skew 80
      - ok
    * - clk_d2 side
      - 72
-     - 187.1
-     - 189.6
-     - 188.5
-     - 2.5
+     - 182.1
+     - 185.6
+     - 184.3
+     - 3.5
      - -
      - -
    * - clk_d4 side
      - 72
-     - 219.6
-     - 223.8
-     - 221.3
-     - 4.2
+     - 216.0
+     - 226.2
+     - 220.2
+     - 10.3
      - -
      - -
    * - clk_d4 to clk_reg data
      - 32
-     - 72.0
-     - 90.7
-     - 80.6
+     - 70.5
+     - 89.8
+     - 82.1
      - -
-     - bound 3616.9
+     - bound 3255.2
      - ok
    * - clk_d4 to clk_reg synchronizer
      - 2
-     - 73.6
-     - 75.0
-     - 74.3
+     - 71.7
+     - 83.3
+     - 77.5
      - -
-     - bound 3616.9
+     - bound 3255.2
      - ok
    * - clk_reg to clk_d4 data
      - 45
-     - 92.3
-     - 180.9
-     - 125.3
+     - 90.8
+     - 221.0
+     - 129.7
      - -
-     - bound 3616.9
+     - bound 3255.2
      - ok
    * - clk_reg to clk_d4 synchronizer
      - 1
-     - 131.2
-     - 131.2
-     - 131.2
+     - 123.7
+     - 123.7
+     - 123.7
      - -
-     - bound 3616.9
+     - bound 3255.2
      - ok
    * - rst_fs_n to clk_fs synchronizer
      - 1
-     - 36.8
-     - 36.8
-     - 36.8
+     - 33.5
+     - 33.5
+     - 33.5
      - -
-     - bound 3616.9
+     - bound 3255.2
      - ok
    * - rst_reg_n to clk_reg synchronizer
      - 1
-     - 32.8
-     - 32.8
-     - 32.8
+     - 32.9
+     - 32.9
+     - 32.9
      - -
-     - bound 3616.9
+     - bound 3255.2
      - ok

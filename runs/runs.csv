@@ -39,3 +39,6 @@ G15,2e9960d,"make signoff of release 1.2 and its ECO from an empty build folder,
 R2,2e9960d,"signoff --release of the ECO configuration on G15",24,54610,56.24,187.218 x 116.910,78.5,0,9.5,3544.1,9.8,0,"routing, deck and LVS clean","SIGNOFF PASS, 30 passed with record; release 1.3"
 S1,2e9960d,"STA of G15's release 1.2 database at 813.802 ps, SS and FF",24,54544,56.20,187.218 x 116.910,-11.8,-53.6,9.7,,,,,"8 failing endpoints, 335 within 90.4 ps, all clk_fs to clk_fs, 304 in the post-filters; reference +78.6 ps at 904.225 ps equals sign-off; hold unchanged by the period"
 H1,0da22c8,"first 2.0 build at 813.802 ps, both configurations in full",24,55415,56.51,187.218 x 116.910,25.2,0,8.2,3189.5,7.6,0,"routing, deck and LVS clean","trial: netlist before the register-port fix, so rtl and the 1228.8 MHz gatesim failed; 1105.92 MHz setup +115.6 ps; IR 1.25% at 1228.8 MHz, 1.13% at 1105.92 MHz"
+G16,ec749f0,"release run of 2.0: make signoff from an empty build folder, both configurations",24,54723,56.26,187.218 x 116.910,21.0,0,10.0,3189.6,1.8,0,"routing, deck and LVS clean","1105.92 MHz: SIGNOFF PASS, 27 passed (setup +111.4 ps); 1228.8 MHz: SIGNOFF OPEN, 23 passed, open bench, coverage, mutants, gatesim (the locked bench's limits run); own checks, clock table and Liberty comparison met; IR 1.25% at 1228.8 MHz; 143 min"
+R3,ec749f0,"signoff --release of outflow_dec (1105.92 MHz) on G16",24,54723,56.26,187.218 x 116.910,111.4,0,10.0,3551.2,1.8,0,"routing, deck and LVS clean","SIGNOFF PASS, 28 passed with record; release 2.0 at 1105.92 MHz"
+R4,ec749f0,"signoff --release of outflow_dec_1229 (1228.8 MHz) on G16",24,54723,56.26,187.218 x 116.910,21.0,0,10.0,3189.6,1.8,0,"routing, deck and LVS clean","SIGNOFF FAIL, 24 passed; bench, coverage, mutants and gatesim fail on the locked bench's limits run"
