@@ -272,7 +272,8 @@ operation at the new period, limits and mode changes, and the budgets.
        endpoints within 90.4 ps of zero by unit (run S1: -11.8 ps over 8
        endpoints, all in the post-filters and one lag group);
        the locked bench on the RTL and netlists; setup in the sign-off of
-       both configurations in the release run (not made yet)
+       both configurations in the release run (run G16: +21.0 ps at
+       1228.8 MHz, +111.4 ps at 1105.92 MHz)
    * - SG-R2
      - Both configurations named ``design.json``, with clk_fs at
        0.904225 ns. The bench would run at that period in both, and
@@ -285,7 +286,9 @@ operation at the new period, limits and mode changes, and the budgets.
        ``period_ns`` and ``target_ns`` are its grade's (``design.json`` and
        ``design_1229.json``).
      - bench, power and IR drop in the sign-off of both configurations in
-       the release run (not made yet); the bench of both configurations in
+       the release run (run G16: both passed power and IR drop at their own
+       rate; the bench passed at 1105.92 MHz and at 1228.8 MHz failed only
+       the locked limits run); the bench of both configurations in
        CI
    * - SG-R3
      - The floorplan script derived the outline from the netlist at 53% and
@@ -297,7 +300,8 @@ operation at the new period, limits and mode changes, and the budgets.
        Utilization at floorplan is measured against 53% within the
        floorplan check's one point, about 219 um2 of room.
      - the floorplan check in CI; the die area goal in the sign-off of both
-       configurations in the release run (not made yet)
+       configurations in the release run (run G16: 22,549.2 um2, 53.02% at
+       floorplan)
    * - SG-R4
      - The integration notes leave the chip 1.37% of static drop, 2.5% less
        the block's 1.13% (run G12). About 11% more current at 1228.8 MHz
@@ -308,7 +312,7 @@ operation at the new period, limits and mode changes, and the budgets.
        the 1228.8 MHz grade, for both grades, since they share one layout.
      - IR drop of the 1228.8 MHz configuration in the release run, and
        Outflow-DEC Integration Notes, section Power grid, written from it
-       (not made yet)
+       (run G16: 1.25% at 1228.8 MHz, so 1.25% left to the chip)
    * - SG-R5
      - The lock still held the RTL, the constraints, the design description,
        release 1.2's bench and release 1.3's limits, so taking the flags
@@ -336,6 +340,7 @@ register handshake's and reset synchronizers' crossings, the crossing skew
 at 7.5% of the clk_fs period, the SLVT share, the macro power scaled by the
 rate, and Liberty views that carry no period.
 
-No run of release 2.0 is recorded in runs/ yet. The first timing at the
-new period (run S1) and the release run that signs off both configurations
-have not been made, so the rows that name them are not yet covered.
+The first timing at the new period is run S1, the first build run H1,
+and the release run G16, whose 1105.92 MHz configuration passed and whose
+1228.8 MHz configuration met every check but the locked bench's limits
+run (see the README, Status).

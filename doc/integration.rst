@@ -274,11 +274,10 @@ counted from the ``clk_fs`` port through the divider. The measured latency of
 each clock at SS and FF, of ``dfe_clk`` at its port against the clk_d4
 registers that launch the DFE data, and the skew at each crossing are given
 in Outflow-DEC Clock Table, which ``make clock_table`` writes for the run it
-names. The table is that of run G15, on the database of release 1.3, until
-the release run of 2.0 writes it for the new layout. Latency and skew do not
+names, here the release run of 2.0 (run G16). Latency and skew do not
 depend on the period, so they serve both grades. The rows against the
-bounds of one clk_d4 period give the bound at the period of the run
-(3,616.9 ps in run G15), and the bound at 1228.8 MHz is 3,255.2 ps.
+bounds of one clk_d4 period are judged at 1228.8 MHz (3,255.2 ps), the
+tighter of the two grades.
 
 The port budgets count from the clock edge at the port registers of the
 block, not at the clock pin. The clk_fs registers of the modulator must
@@ -552,12 +551,10 @@ more current, so the chip's share at both grades is 2.5% less the measured
 drop of the 1228.8 MHz grade. A chip that runs the block at 1105.92 MHz
 keeps the same share.
 
-The drop of release 2.0 at 1228.8 MHz is not measured yet. It will come
-from the release run of 2.0, and the share follows from it. Until then the
-figure in force is release 1.3's, 1.13% at 1105.92 MHz in run G15, which
-leaves the chip 1.37% (8.6 mV). That share belongs to release 1.3 and must
-not be taken for release 2.0, whose current at 1228.8 MHz is about 11%
-higher, so its drop is expected to be larger.
+The release run of 2.0 (run G16) measured 1.25% (7.88 mV) at 1228.8 MHz
+and 1.13% (7.13 mV) at 1105.92 MHz, so the chip's share at both grades is
+2.5% less 1.25%, or 1.25% (7.87 mV). Release 1.3's share of 1.37% does not
+apply to release 2.0.
 
 
 Scan
@@ -578,11 +575,11 @@ the run named. The scan stitch writes them to
 ``build/outflow_dec/scan_chains.tsv`` and
 ``build/outflow_dec/scan_order.txt``.
 
-The table gives the lengths of release 1.2, the same in runs F2 to G3 and
-G12 to G15. In release 1.3 the ECO added its 8 flops to chain 14, which held
-432 flops (run G15). In release 2.0 the flops of the tracking limit flags
-are stitched with all the others, so its chain lengths will come from its
-release run, which has not been made.
+The table gives the lengths of release 2.0 in its release run (run G16),
+5,846 flops in all. The flops of the tracking limit flags are stitched with
+all the others. In release 1.2 chains 11 to 14 held 424 flops each and
+chain 15 held 93, and in release 1.3 the ECO added its 8 flops to chain 14
+(432 flops, run G15).
 
 .. list-table::
    :header-rows: 1
@@ -603,14 +600,22 @@ release run, which has not been made.
      - clk_d2
      - 547
      - odd
-   * - 11 to 14
+   * - 11 and 14
      - clk_d4
-     - 424 each (chain 14 432 in release 1.3, run G15)
+     - 426 each
      - even
+   * - 12
+     - clk_d4
+     - 427
+     - odd
+   * - 13
+     - clk_d4
+     - 425
+     - odd
    * - 15
      - clk_reg
-     - 93
-     - odd
+     - 94
+     - even
 
 
 Releases
@@ -914,11 +919,68 @@ The measured outcome of each is in `Measured figures`_.
 Measured figures
 ================
 
-Release 2.0's figures, at both grades, will come from its release run,
-which has not been made. Until then every figure below is that of the run
-named, on the database of release 1.1 and 1.2 (run G12) or of release 1.3
-(run G15), with clk_fs at 1105.92 MHz. No figure of release 2.0 has been
-measured, and none at 1228.8 MHz.
+Release 2.0's figures come from its release run, run G16, a ``make
+signoff`` from an empty build folder on commit ec749f0, recorded in Run
+G16: release run of release 2.0. At SS with 5% OCV unless a row says
+otherwise:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 28 20
+
+   * - Figure
+     - 1105.92 MHz
+     - 1228.8 MHz
+     - Run
+   * - sign-off verdict
+     - SIGNOFF PASS, and its release run passed
+     - SIGNOFF OPEN, the locked bench's limits run open
+     - G16, R3, R4
+   * - setup, func, SS / TT / FF
+     - +111.4 / +288.7 / +341.9 ps
+     - +21.0 / +198.3 / +251.5 ps
+     - G16 sign-off
+   * - hold, func, SS / TT / FF
+     - +22.4 / +14.9 / +10.0 ps
+     - the same
+     - G16 sign-off
+   * - hold, shift, SS / TT / FF
+     - +19.8 / +14.9 / +1.8 ps
+     - the same
+     - G16 sign-off
+   * - power, bench workload
+     - 48.5 mW, 36.0 mW of it the macros' stated power (estimate)
+     - 53.4 mW, 39.9 mW of it the macros (estimate)
+     - G16 sign-off
+   * - static IR drop, worst rail
+     - 1.13% (7.13 mV)
+     - 1.25% (7.88 mV)
+     - G16 sign-off
+   * - share of the drop left to the chip
+     - 1.25% (7.87 mV), from the faster grade
+     - 1.25% (7.87 mV)
+     - G16
+   * - insertion delay and skew
+     - every target met; clk_fs skew 61.9 ps, clk_fs/clk_d4 crossing
+       64.0 ps at SS (Outflow-DEC Clock Table)
+     - the same
+     - G16 clock table
+   * - instances, utilization
+     - 54,723 placed cells, 56.26%, SLVT 1.45% of cells
+     - the same
+     - G16
+   * - DRC, LVS, routing
+     - clean
+     - the same
+     - G16 sign-off
+   * - Liberty against the block
+     - 18,624 figures per corner at SS and FF, none over 5 ps, optimistic
+       or missing
+     - the same views
+     - G16
+
+The figures below are those of earlier releases, with clk_fs at 1105.92
+MHz, and are kept for comparison.
 
 Run G12 is a ``make signoff`` on commit 4be274a (release 1.1) whose build
 resumed from the stages of run G11, a ``make signoff`` from an empty build
@@ -968,9 +1030,6 @@ Run G15: release run of release 1.2 and its ECO of release 1.3.
    * - share of the drop left to the chip, release 1.3
      - 2.5% less 1.13%, or 1.37% (8.6 mV)
      - from G12 and G15
-   * - static IR drop at 1228.8 MHz and the chip's share, release 2.0
-     - not measured yet
-     - release run of 2.0, not made
    * - DRC
      - no marker in judged rules; 19,855 markers in rules that stock
        blocks break, not judged

@@ -15,9 +15,10 @@ Release 2.0 carries the tracking limit flags of release 1.3 in its sources
 and is built as one database for two grades: clk_fs at 1105.92 MHz, the
 specification's grade, and at 1228.8 MHz. The flow implements at 1228.8 MHz,
 and `signoff/outflow_dec.toml` and `signoff/outflow_dec_1229.toml` sign the
-same database off at each grade. Release 2.0 is not signed off yet, and
-release 1.3 (commit 2e9960d, run G15) is the signed-off release (see
-Status).
+same database off at each grade. Release 2.0 is signed off at
+1105.92 MHz (run G16 of commit ec749f0, release run R3). At 1228.8 MHz it
+meets every check but the locked bench's limits run, so it is not signed
+off at that grade (see Status).
 
 ## Releases
 
@@ -30,7 +31,7 @@ commit and running its command.
 | 1.1 | scan, clock and repair fixes of the flow | 4be274a | `make signoff` | G12 (resumed from G11's stages) |
 | 1.2 | Liberty views of the block | 4fe7709 | `make signoff`, then `signoff run signoff/outflow_dec.toml --release` | G13 (figures equal to G12's), R1 |
 | 1.3 | tracking limit flags, as a functional ECO on release 1.2's routed database | 2e9960d | `make signoff`, then `signoff run signoff/outflow_dec_eco.toml --release` | G15, R2 |
-| 2.0 | the flags in the sources, one database signed off at 1105.92 and 1228.8 MHz | not released | `make signoff`, then `signoff run` of each configuration with `--release` | not made |
+| 2.0 | the flags in the sources, one database for 1105.92 and 1228.8 MHz; signed off at 1105.92 MHz only | ec749f0 | `make signoff`, then `signoff run signoff/outflow_dec.toml --release` | G16, R3 (R4 at 1228.8 MHz failed) |
 
 ![Routed block of release 2.0, run G16: lag arrays red, capture orange, post-filters yellow, decimators green and blue, banks magenta beside the grey macros, retune teal, clock buffers black](runs/g16_final.png)
 
@@ -38,23 +39,32 @@ commit and running its command.
 
 ### Release 2.0
 
-Figures of release 2.0 are from run H1, its first build (commit 0da22c8),
-at SS with 5% OCV unless a row says otherwise, one database judged by
-both configurations. H1's netlist predates the register port's fix, so
-these figures are not signed off; the release run will give them again.
+Figures are from run G16, one `taskset -c 0-7 make signoff
+SIGNOFF_ARGS=--record CLOCK_TABLE_RUN=G16 BACKEND_CPUS=0-7` from an empty
+build folder in a clean clone of commit ec749f0, at SS with 5% OCV unless
+a row says otherwise, one database judged by both configurations. The
+1105.92 MHz configuration ended in SIGNOFF PASS (27 checks passed) and its
+release run R3 passed. The 1228.8 MHz configuration ended in SIGNOFF OPEN
+(23 passed, bench, coverage, mutants and gate-level simulation open on the
+locked bench's limits run), and its release run R4 failed on those four.
 
 | Target | Specification | 1105.92 MHz | 1228.8 MHz | Run |
 |---|---|---|---|---|
-| setup, func, SS, TT and FF | met at each clock's period | +115.6, +283.0, +344.0 ps | +25.2, +192.6, +253.6 ps | H1 sign-off |
-| hold, func, SS, TT and FF | met | +28.0, +16.7, +8.2 ps | +28.0, +16.7, +8.2 ps | H1 sign-off |
-| hold, shift, SS, TT and FF | met | +28.0, +16.7, +7.6 ps | +28.0, +16.7, +7.6 ps | H1 sign-off |
-| setup, shift (10 ns) | met | +3551.2 ps | +3189.5 ps | H1 sign-off |
-| static IR drop | 2.5% per rail | 1.13% (7.12 mV) | 1.25% (7.88 mV) | H1 sign-off |
-| power (bench workload) | none | 48.5 mW | 53.5 mW | H1 sign-off |
-| utilization (cells, taps, macros over core) | 53% at floorplan | 53.03% at floorplan, 56.51% after routing | same database | H1 |
-| outline | die area at most 22,550 um2 | core 187.218 x 116.910 um, die 22,549.2 um2 | same database | H1 sign-off |
-| instances | about 50,000 | 55,415 placed cells, 49,633 synthesized | same database | H1 sign-off |
-| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; 99.3% of lines, 99.0% of branches; 29 of 30 and 18 of 20 | the limits run fails (open) | M2, H1 sign-off |
+| setup, func, SS, TT and FF | met at each clock's period | +111.4, +288.7, +341.9 ps | +21.0, +198.3, +251.5 ps | G16 sign-off |
+| hold, func, SS, TT and FF | met | +22.4, +14.9, +10.0 ps | the same | G16 sign-off |
+| hold, shift, SS, TT and FF | met | +19.8, +14.9, +1.8 ps | the same | G16 sign-off |
+| setup, shift (10 ns) | met | +3551.2 ps | +3189.6 ps | G16 sign-off |
+| insertion delay | clk_fs 350 ps, divided 420 ps | clk_fs 328.9, clk_d2 294.0, clk_d4 365.9 ps at the latest register, SS | the same | G16 clock table |
+| skew in each domain, at crossings | 80 ps | clk_fs 61.9, clk_d4 57.1, clk_reg 47.8 ps; clk_fs/clk_d4 64.0, clk_d2/clk_d4 50.8 ps at SS | the same | G16 clock table |
+| static IR drop | 2.5% per rail | 1.13% (7.13 mV) | 1.25% (7.88 mV) | G16 sign-off |
+| power (bench workload) | none | 48.5 mW, 36.0 mW of it the macros' stated power | 53.4 mW, 39.9 mW of it the macros | G16 sign-off |
+| utilization (cells, taps, macros over core) | 53% at floorplan | 53.02% at floorplan, 56.26% after routing | the same database | G16 |
+| outline | die area at most 22,550 um2 | core 187.218 x 116.910 um, die 22,549.2 um2 | the same database | G16 sign-off |
+| instances, SLVT share | about 50,000; 25% at most | 54,723 placed cells (49,590 synthesized), SLVT 1.45% | the same database | G16 |
+| DRC, LVS, routing | clean | clean | clean | G16 sign-off |
+| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; 99.3% of lines, 99.0% of branches; 29 of 30 and 18 of 20 with every bench, 28 and 17 with the main bench alone | the limits run fails (open) | G16 sign-off, M2 |
+| scan | 16 chains, each on one tree | 16 chains, 5,846 flops | the same database | G16 scan shift |
+| Liberty views against the block | within 5 ps, none optimistic | 18,624 figures per corner at SS and FF, none over, optimistic or missing | the same views | G16 |
 
 ### Releases 1.2 and 1.3
 
@@ -112,15 +122,17 @@ and its release run (R2) passed too.
 
 ## Status
 
-Release 2.0 is not signed off yet, and release 1.3 (commit 2e9960d, run
-G15) is the signed-off release. The first build of 2.0 (run H1, commit
-0da22c8 with the routed-database stages of 94a640a) met setup at
-1228.8 MHz at SS with 25.2 ps and hold in both modes at every corner, and
-every sign-off check of both configurations passed but for those that its
-netlist, made before the register port's fix, and the locked bench's
-limits run fail (see the run record). Run S1 had timed release 1.2's
-database at the new period first: -11.8 ps over 8 endpoints in the
-post-filters and one lag group.
+Release 2.0 is signed off at 1105.92 MHz: run G16 (commit ec749f0) ended
+in SIGNOFF PASS for `signoff/outflow_dec.toml`, the own checks, clock table
+and Liberty comparison passed beside their bad inputs, and the release run
+R3 passed. At 1228.8 MHz the same database met setup at SS with 21.0 ps,
+hold in both modes at every corner, IR drop and power at that rate and
+every other check, but the configuration ended in SIGNOFF OPEN and its
+release run R4 failed, for the reason below, so release 2.0 is not signed
+off at 1228.8 MHz. Run S1 had first timed release 1.2's database at the
+new period (-11.8 ps over 8 endpoints in the post-filters and one lag
+group), and the first build, run H1, met setup at 1228.8 MHz with
+25.2 ps, so no SLVT, useful skew or RTL change was needed for the grade.
 
 The 1228.8 MHz configuration cannot end in SIGNOFF PASS while the locked
 bench stays as it is. Its limits run turns its own check of tracking steps
@@ -185,6 +197,10 @@ Open:
   edge; a firmware write or a tracking disable in the step cycle cannot be
   told from one made earlier at the ports, so those drop cases are
   checked as a sweep in which both outcomes occur;
+- shift-mode hold at FF is +1.8 ps (run G16) on `u_reg_port.request_wdata[16]`
+  to `field_wdata[16]`, a path between the clk_reg and clk_d4 trees that
+  the shift session gave 16 ps of hold uncertainty; the last route of the
+  block took the rest, so it is met but under the repair's 8 ps margin;
 - release 1.3 (run E10): the router's incremental route of the ECO worked
   over the whole block in its first pass, so 394 nets outside the ECO's
   list, 280 of the 1,408 clock nets among them, had other wiring than in
@@ -262,7 +278,8 @@ release 2.0 to the Status section below).
 From an empty build folder, on a machine of 15 processors (AMD EPYC,
 2.45 GHz) and 47 GB, `make signoff` took about 145 minutes on eight
 processors in run G11, the Liberty views (about 25 minutes) and
-sign-off's run (about 11 minutes) included; detailed route and the
+sign-off's run (about 11 minutes) included, and 143 minutes in run G16,
+with a sign-off run of each grade; detailed route and the
 repair's second detailed route took about 35 and 40 minutes. Detailed route peaks
 at about 20 GB of memory, and the build folder ends at about 2.5 GB
 (`build/signoff` adds its own reports). The backend stages and the clock
