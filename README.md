@@ -138,8 +138,9 @@ The 1228.8 MHz configuration cannot end in SIGNOFF PASS while the locked
 bench stays as it is. Its limits run turns its own check of tracking steps
 off across a load and turns it on again only after three register
 accesses, and at 1228.8 MHz the first step of the new state, which the
-specification places 75 to 82 clk_d4 edges after the load ends (Outflow-DEC
-Specification, section Tracking), comes 3.6 to 9.0 ns before that. The
+tracking interval of settled dumps places 75 to 82 clk_d4 edges after the
+load ends (Outflow-DEC Specification, section Tracking), comes 3.6 to
+9.0 ns before that. The
 register accesses take clk_reg time, which does not scale with the grade,
 so the same run passes at 1105.92 MHz by less than one clk_reg cycle.
 The bench is locked, so the run, and the coverage, mutants and gate-level
@@ -150,8 +151,8 @@ The locked bench's resets run also failed at 1228.8 MHz on the RTL of
 release 1.3: a one-edge `rst_reg_n` pulse that interrupted a read let the
 read's acknowledge reach the requester's next request. The register port
 now closes a request that is withdrawn before its acknowledge without
-raising `reg_ack` (commit a856c3c), which every run of the locked bench
-passes at both grades; the register-port bench `tb/outflow_dec_regport_tb.sv`
+raising `reg_ack` (commit a856c3c), with which the resets run passes at
+both grades on the RTL and both netlists (run G16); the register-port bench `tb/outflow_dec_regport_tb.sv`
 catches the one new mutant that this leaves (run M2).
 
 Release 1.3 added the flags as a functional ECO on release 1.2's routed
