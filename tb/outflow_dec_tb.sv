@@ -2394,10 +2394,49 @@ module outflow_dec_tb;
     end
   endtask
 
+  // first step after a load, in clk_fs edges from the codes' load edge L
+  // the load ends 5 clk_d4 edges after L (words 2 to 5, then the tap transfer), the tag is settled
+  // from the dump edge after 11 more clk_d4 cycles, and the step ends d4_phase 6 of the last dump
+  function automatic longint limit_first_delay(input longint load_t);
+    longint first_dump;
+    first_dump = 32 * ceil_div(load_t + 4 * 5 + 4 * 12, 32);
+    return first_dump + 32 * (LIMIT_INTERVAL - 1) + 4 * 7 - load_t;
+  endfunction
+
+  task automatic limit_first_step(input int events [0:1], output longint step_t [0:1], output logic [47:0] pins [0:1]);
+    bit seen [0:1] = '{1'b0, 1'b0};
+    longint t0;
+    t0 = cur_t();
+    step_t = '{0, 0};
+    pins = '{48'h0, 48'h0};
+    while (!seen[0] || !seen[1]) begin
+      @(posedge clk_fs);
+      #(fs_period * 0.5);
+      for (int s = 0; s < 2; s++)
+        if (!seen[s] && trk_events[s] != events[s]) begin
+          seen[s] = 1'b1;
+          step_t[s] = trk_last_t[s];
+          pins[s] = loop_seen[s];
+        end
+      if (cur_t() > t0 + 32 * (LIMIT_INTERVAL + 6)) begin
+        fail($sformatf("no first step of the loaded state within %0d dumps of its load (streams seen %b%b)", LIMIT_INTERVAL + 6,
+                       seen[1], seen[0]));
+        break;
+      end
+    end
+  endtask
+
   // loads around a held-back step
   task automatic limit_loads();
     int offsets [0:5] = '{-6, -2, -1, 0, 1, 2};
     int held [0:1];
+    int events [0:1];
+    longint first_t [0:1];
+    logic [47:0] first_pins [0:1];
+    logic [47:0] loaded [0:1];
+    longint delay_min = NEVER;
+    longint delay_max = 0;
+    int judged = 0;
     for (int round = 0; round < 2; round++) begin
       held[0] = round;
       held[1] = 1 - round;
@@ -2458,16 +2497,48 @@ module outflow_dec_tb;
         end
         settle_loops();
         tune_now = x;
-        wait_d4(10);
-        limit_check($sformatf("load %0d clk_d4 edges after a step edge", offsets[i]));
-        limit_prepare(held);
+
+        // steps of the loaded state are judged from here on, whatever the accesses below take
+        loaded = loop_seen;
+        events = trk_events;
         trk_on[0] = 1'b1;
         trk_on[1] = 1'b1;
+        fork
+          begin
+            wait_d4(10);
+            limit_check($sformatf("load %0d clk_d4 edges after a step edge", offsets[i]));
+            limit_prepare(held);
+          end
+          limit_first_step(events, first_t, first_pins);
+        join
+        for (int s = 0; s < 2; s++) begin
+          logic [47:0] expected;
+          int c;
+          c = 1 - held[s];
+          expected = loaded[s];
+          expected[8 * c +: 8] = 8'(int'(expected[8 * c +: 8]) + limit_direction[s][c]);
+          if (first_t[s] - loop_resolve_t[s] != limit_first_delay(loop_resolve_t[s]))
+            fail($sformatf("stream %0d first step of state %0d at R+%0d, %0d clk_fs edges after its codes loaded at R+%0d, expected %0d",
+                           s, x, first_t[s], first_t[s] - loop_resolve_t[s], loop_resolve_t[s], limit_first_delay(loop_resolve_t[s])));
+          judged++;
+          if (first_t[s] - loop_resolve_t[s] < delay_min)
+            delay_min = first_t[s] - loop_resolve_t[s];
+          if (first_t[s] - loop_resolve_t[s] > delay_max)
+            delay_max = first_t[s] - loop_resolve_t[s];
+          if (first_pins[s] !== expected)
+            fail($sformatf("stream %0d first step of state %0d gave codes %h, expected %h", s, x, first_pins[s], expected));
+          if (!limit_model[2 * s + held[s]])
+            fail($sformatf("stream %0d first step of state %0d was not held back at code %0d", s, x, limit_code[s][held[s]]));
+        end
+        limit_check($sformatf("first step after the load %0d clk_d4 edges after a step edge", offsets[i]));
       end
       reg_wr(CTRL, 32'h1);
       trk_on[0] = 1'b0;
       trk_on[1] = 1'b0;
     end
+    $display("first steps after a load: %0d judged, %0d to %0d clk_fs edges after the codes loaded", judged, delay_min, delay_max);
+    if (judged != 24)
+      fail($sformatf("%0d first steps judged after the loads, expected 24", judged));
   endtask
 
   // writes raised around a held-back step

@@ -7,7 +7,7 @@ SCAN_ORDER ?= $(dir $(CHECKS_DB))scan_order.txt
 CHECKS_RTL ?= rtl
 
 .PHONY: own_checks scan_shift scan_shift_bad reset_x reset_x_bad reset_start reset_start_bad vt_share vt_share_bad \
-  registers_clocked registers_clocked_bad
+  registers_clocked registers_clocked_bad limits_late_step
 
 own_checks: scan_shift scan_shift_bad reset_x reset_x_bad reset_start reset_start_bad vt_share vt_share_bad registers_clocked registers_clocked_bad
 
@@ -133,3 +133,29 @@ registers_clocked_bad:
 	else \
 	  tail -n 5 $$log; echo "registers_clocked_bad FAIL: check_clocked failed other than on those registers (see $$log)"; exit 1; \
 	fi
+
+# the main bench's limits run must fail at both grades on a design whose first step after each load comes
+# one settled dump late
+LATE_STEP_DIR := $(abspath $(SIGNOFF_OUT))/limits_late_step
+
+limits_late_step:
+	@rm -rf $(LATE_STEP_DIR)
+	@mkdir -p $(LATE_STEP_DIR)/project
+	@cp -r rtl tb macros model tests doc signoff design.json design_1229.json $(LATE_STEP_DIR)/project/
+	@patch -s -p1 -d $(LATE_STEP_DIR)/project < tests/cases/limits_first_step_late.patch || \
+	  { echo "limits_late_step FAIL: tests/cases/limits_first_step_late.patch does not apply"; exit 1; }
+	@for config in outflow_dec outflow_dec_1229; do \
+	  log=$(LATE_STEP_DIR)/$$config.log; \
+	  ( cd $(LATE_STEP_DIR)/project && signoff run signoff/$$config.toml --only bench --out $(LATE_STEP_DIR)/$$config ) \
+	    > $$log 2>&1; \
+	  runlog=$(LATE_STEP_DIR)/$$config/bench/run.test=limits.log; \
+	  if grep -q "^SIGNOFF PARTIAL" $$log && ! grep -q "fail run/" $$log; then \
+	    echo "limits_late_step FAIL: $$config passed the bench with the first step one settled dump late"; exit 1; \
+	  elif grep -q "fail run/test=limits: BENCH FAIL" $$log && \
+	       grep -q "first step of state [0-9]* at R+[0-9]*, [0-9]* clk_fs edges after its codes loaded" $$runlog; then \
+	    grep -m 1 "first step of state" $$runlog | sed "s/^/$$config: /"; \
+	    echo "limits_late_step PASS: $$config fails the limits run on the late first step"; \
+	  else \
+	    tail -n 5 $$log; echo "limits_late_step FAIL: $$config did not fail on the first step's time (see $$log)"; exit 1; \
+	  fi; \
+	done
