@@ -137,13 +137,14 @@ registers_clocked_bad:
 # the main bench's limits run must fail at both grades on a design whose first step after each load comes
 # one settled dump late
 LATE_STEP_DIR := $(abspath $(SIGNOFF_OUT))/limits_late_step
+LATE_STEP_PATCH ?= tests/cases/limits_first_step_late.patch
 
 limits_late_step:
 	@rm -rf $(LATE_STEP_DIR)
 	@mkdir -p $(LATE_STEP_DIR)/project
 	@cp -r rtl tb macros model tests doc signoff design.json design_1229.json $(LATE_STEP_DIR)/project/
-	@patch -s -p1 -d $(LATE_STEP_DIR)/project < tests/cases/limits_first_step_late.patch || \
-	  { echo "limits_late_step FAIL: tests/cases/limits_first_step_late.patch does not apply"; exit 1; }
+	@patch -s -p1 -d $(LATE_STEP_DIR)/project < $(LATE_STEP_PATCH) || \
+	  { echo "limits_late_step FAIL: $(LATE_STEP_PATCH) does not apply"; exit 1; }
 	@for config in outflow_dec outflow_dec_1229; do \
 	  log=$(LATE_STEP_DIR)/$$config.log; \
 	  ( cd $(LATE_STEP_DIR)/project && signoff run signoff/$$config.toml --only bench --out $(LATE_STEP_DIR)/$$config ) \
