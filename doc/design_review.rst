@@ -332,6 +332,24 @@ operation at the new period, limits and mode changes, and the budgets.
      - The interface gives every figure that depends on the period per
        grade.
      - Outflow-DEC Interface, sections Ports and Estimator sums
+   * - SG-R7
+     - Found by run G16. The main bench's limits run stopped judging
+       tracking steps across each load, and judged them again only after a
+       STATUS read and two coefficient writes, which take clk_reg time. The
+       loaded state's first step comes 320 to 348 clk_fs edges after its
+       codes load, in clk_d4 time, so at 1228.8 MHz it came first and the
+       run failed on a step that the specification requires. At
+       1105.92 MHz the run passed by less than one clk_reg cycle.
+     - high
+     - The run judges steps from the edge after the loaded codes reach the
+       pins, and holds the first step of every loaded state to its edge
+       from the codes' load, its codes and its held-back flag. Every other
+       place where the bench stops judging steps was measured at both
+       grades, and none leaves less than 59 ns (7.3 clk_reg cycles) to the
+       next step.
+     - the limits run of the main bench in both configurations; the own
+       check ``limits_late_step``, in which the run fails at both grades on
+       a first step one settled dump late
 
 The same reading found these parts sound: the periods of the new grade, the
 clk_d2 and clk_d4 paths with the snapshot multicycle, the one-cycle add
