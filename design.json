@@ -64,7 +64,8 @@
       "+test=dump_phase",
       "+test=saturation",
       "+test=resets",
-      "+test=limits"
+      "+test=limits",
+      "+test=clocks"
     ]
   },
   "spec": "doc/spec.rst",

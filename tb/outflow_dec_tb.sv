@@ -2803,6 +2803,172 @@ module outflow_dec_tb;
       fail("no held-back step came while the register port was idle");
   endtask
 
+  // test mode clock selection
+  // The bench judges dfe_clk and mod_d4_phase as func-mode clocks from the 13th clk_fs edge on, so
+  // test_mode stays high only over the first edges and is later raised between two clk_fs edges
+  // at which clk_d4 keeps the level it has in func.
+  task automatic clocks_static();
+    test_mode = 1'b1;
+    for (int e = 1; e <= 4; e++) begin
+      @(posedge clk_fs);
+      #(fs_period * 0.2);
+      if (dfe_clk !== 1'b1)
+        fail($sformatf("dfe_clk is %b after clk_fs edge %0d with test_mode high, expected the clk_fs port's 1", dfe_clk, e));
+      @(negedge clk_fs);
+      #(fs_period * 0.2);
+      if (dfe_clk !== 1'b0)
+        fail($sformatf("dfe_clk is %b after clk_fs fell in cycle %0d with test_mode high, expected the clk_fs port's 0", dfe_clk, e));
+    end
+    test_mode = 1'b0;
+  endtask
+
+  // one register clock edge from the clk_fs port
+  // The edge is the clk_fs edge R+4i inside a clk_reg high phase. clk_d2 and clk_d4 rise on it as
+  // they do in func, while the register side gets an edge that clk_reg does not give.
+  task automatic clocks_register_edge(input logic [11:0] address, input logic [31:0] expected);
+    realtime high_end;
+    longint edge_t;
+    int cycles;
+    bit done;
+    @(posedge clk_reg);
+    #(1.0);
+    reg_write = 1'b0;
+    reg_addr = address;
+    reg_wdata = 32'h0;
+    reg_req = 1'b1;
+    cycles = 0;
+    while (reg_ack !== 1'b1 && cycles < 100) begin
+      @(posedge clk_reg);
+      #(1.0);
+      cycles++;
+    end
+    if (reg_ack !== 1'b1)
+      fail($sformatf("no acknowledge for the read of %h before test_mode", address));
+    else if (reg_rdata !== expected)
+      fail($sformatf("register %h reads %h, expected %h", address, reg_rdata, expected));
+
+    done = 1'b0;
+    while (!done) begin
+      @(posedge clk_reg);
+      high_end = $realtime + reg_period / 2.0;
+      forever begin
+        @(posedge clk_fs);
+        if ($realtime + 1.4 * fs_period > high_end)
+          break;
+        if (fs_state == FS_RUN && cur_t() % 4 == 3 && cur_t() % 32 != 31) begin
+          #(fs_period * 0.1);
+          reg_req = 1'b0;
+          #(fs_period * 0.45);
+          test_mode = 1'b1;
+          @(posedge clk_fs);
+          edge_t = cur_t();
+          #(fs_period * 0.15);
+          test_mode = 1'b0;
+          #(0.05);
+          if (reg_ack !== 1'b0)
+            fail($sformatf("reg_ack is still high after edge R+%0d, which test_mode gave the register side with reg_req low; expected it to fall there",
+                           edge_t));
+          done = 1'b1;
+          break;
+        end
+      end
+    end
+
+    cycles = 0;
+    while (reg_ack !== 1'b0 && cycles < 20) begin
+      @(posedge clk_reg);
+      #(1.0);
+      cycles++;
+    end
+    if (reg_ack !== 1'b0)
+      fail("reg_ack stays high after reg_req fell");
+    repeat (6) @(posedge clk_reg);
+  endtask
+
+  // one clk_d2 edge from the clk_fs port
+  // In the cycle after R+4i+1, clk_d2 is low and clk_d4 high, so a test_mode pulse inside the high
+  // phase of clk_fs gives clk_d2 one rising edge and leaves clk_d4 and the register clock as they
+  // are. halfband_d2 then loads its pairs half a clk_d4 cycle away from where func loads them.
+  task automatic clocks_d2_edge(input int outputs, output int differ, output int checked);
+    longint edge_t;
+    int r;
+    differ = 0;
+    checked = 0;
+    forever begin
+      @(posedge clk_fs);
+      if (fs_state == FS_RUN && cur_t() % 4 == 1 && !bus_go && reg_ack === 1'b0)
+        break;
+    end
+    edge_t = cur_t();
+    #(fs_period * 0.05);
+    test_mode = 1'b1;
+    #(fs_period * 0.15);
+    test_mode = 1'b0;
+
+    // outputs once the new pairing reaches the pins
+    wait_d4(16);
+    repeat (outputs) begin
+      @(posedge dfe_clk);
+      #(fs_period * 0.5);
+      r = int'(dfe_r) - (stim_t0 - 32) / 4;
+      if (dfe_valid === 1'b1 && r >= 0 && r < DFE_LEN) begin
+        checked++;
+        if (sext18(dfe_i) != sext18(dfe_ident_mem[r][17:0]) || sext18(dfe_q) != sext18(dfe_ident_mem[r][35:18]))
+          differ++;
+      end
+    end
+    $display("clk_d2 edge from test_mode after R+%0d: %0d of %0d outputs left the func-mode values", edge_t, differ, checked);
+  endtask
+
+  task automatic test_clocks();
+    int differ;
+    int checked;
+    longint compared_before;
+    logic [31:0] data;
+    stim_kind = STIM_MAIN;
+    stim_t0 = 32;
+    clocks_static();
+    power_up(0);
+    check_info();
+    reg_wr(12'h00D, 32'h0005_A5A5);
+    reg_wr(TRK_INTERVAL, 32'h0000_1C3E);
+    wait_until_t(4 * 20 + 100);
+    compared_before = compared[STIM_MAIN];
+
+    // register clock
+    clocks_register_edge(INFO, 32'(LAGS));
+    clocks_register_edge(12'h00D, 32'h0005_A5A5);
+    clocks_register_edge(TRK_INTERVAL, 32'h0000_1C3E);
+    clocks_register_edge(12'h00A, 32'h0000_03FF);
+    reg_check(TRK_INTERVAL, 32'h0000_1C3E);
+    reg_wr(12'h00E, 32'h0001_2345);
+    reg_check(12'h00E, 32'h0001_2345);
+    if (compared[STIM_MAIN] - compared_before < 2 * 40)
+      fail($sformatf("only %0d dfe outputs compared across the register clock edges, expected 80 or more", compared[STIM_MAIN] - compared_before));
+
+    // clk_d2
+    dfe_tapset[0] = TAPS_UNKNOWN;
+    dfe_tapset[1] = TAPS_UNKNOWN;
+    clocks_d2_edge(32, differ, checked);
+    if (checked < 32)
+      fail($sformatf("only %0d outputs checked after the clk_d2 edge, expected 32", checked));
+    else if (differ < checked / 2)
+      fail($sformatf("%0d of %0d outputs after a clk_d2 edge from test_mode still match the func-mode pairing, expected most to move",
+                     checked - differ, checked));
+
+    // a sample reset restores the phase
+    sample_reset(40);
+    dfe_tapset[0] = TAPS_IDENT;
+    dfe_tapset[1] = TAPS_IDENT;
+    compared_before = compared[STIM_MAIN];
+    wait_until_t(4 * 60 + 100);
+    if (compared[STIM_MAIN] - compared_before < 2 * 40)
+      fail($sformatf("only %0d dfe outputs compared after the sample reset, expected 80 or more", compared[STIM_MAIN] - compared_before));
+    reg_rd(INFO, data);
+    if (data !== 32'(LAGS))
+      fail($sformatf("INFO reads %h after test_mode, expected %h", data, 32'(LAGS)));
+  endtask
+
   // watchdog
   initial begin
     real limit;
@@ -2817,6 +2983,7 @@ module outflow_dec_tb;
       "saturation": limit = 60000.0;
       "resets": limit = 40000.0;
       "limits": limit = 250000.0;
+      "clocks": limit = 20000.0;
       default: limit = 1000.0;
     endcase
     #(limit);
@@ -2850,6 +3017,7 @@ module outflow_dec_tb;
       "saturation": test_saturation();
       "resets": test_resets();
       "limits": test_limits();
+      "clocks": test_clocks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_d4(8);
