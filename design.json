@@ -65,7 +65,8 @@
       "+test=saturation",
       "+test=resets",
       "+test=limits",
-      "+test=clocks"
+      "+test=clocks",
+      "+test=reg_reset"
     ]
   },
   "spec": "doc/spec.rst",

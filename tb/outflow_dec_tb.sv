@@ -2969,6 +2969,441 @@ module outflow_dec_tb;
       fail($sformatf("INFO reads %h after test_mode, expected %h", data, 32'(LAGS)));
   endtask
 
+  // register port watch, 0.5 ns after each clk_reg edge
+  // watch_fall and watch_rise hold the count of clk_reg edges seen when rst_reg_n last fell and rose.
+  bit watch_on = 1'b0;
+  int watch_edges = 0;
+  int watch_fall = -100;
+  int watch_rise = -1;
+  int watch_acks = 0;
+
+  task automatic port_watch();
+    logic ack_seen;
+    logic [31:0] rdata_seen;
+    bit zero_hold;
+    bit rose;
+    int after_fall;
+    ack_seen = reg_ack;
+    rdata_seen = reg_rdata;
+    zero_hold = 1'b0;
+    while (watch_on) begin
+      @(posedge clk_reg);
+      watch_edges++;
+      #(0.5);
+      if ($isunknown({reg_ack, reg_rdata})) begin
+        fail($sformatf("reg_ack %b reg_rdata %h carry X or Z", reg_ack, reg_rdata));
+        ack_seen = reg_ack;
+        rdata_seen = reg_rdata;
+        continue;
+      end
+      after_fall = watch_edges - watch_fall;
+      rose = reg_ack === 1'b1 && ack_seen === 1'b0;
+
+      // a reset of two clk_reg cycles or more has reached reg_ack and reg_rdata by its 4th edge
+      if (after_fall == 4)
+        zero_hold = 1'b1;
+
+      if (rose) begin
+        if (rst_reg_n === 1'b0 && after_fall >= 4)
+          fail($sformatf("reg_ack rose %0d clk_reg edges after rst_reg_n fell, while it is still low", after_fall));
+        if (watch_rise >= 0 && watch_edges > watch_rise && watch_edges - watch_rise < 8)
+          fail($sformatf("reg_ack rose at clk_reg edge %0d after rst_reg_n rose, expected no acknowledge before the 8th", watch_edges - watch_rise));
+        watch_rise = -1;
+        zero_hold = 1'b0;
+        watch_acks++;
+      end else if (zero_hold) begin
+        if (reg_ack !== 1'b0 || reg_rdata !== 32'h0) begin
+          fail($sformatf("reg_ack %b reg_rdata %h at clk_reg edge %0d after rst_reg_n fell, with no acknowledge since; expected 0 and 0",
+                         reg_ack, reg_rdata, after_fall));
+          zero_hold = 1'b0;
+        end
+      end else if (reg_rdata !== rdata_seen && !(reg_rdata === 32'h0 && after_fall >= 1 && after_fall <= 3)) begin
+        fail($sformatf("reg_rdata changed from %h to %h with no acknowledge", rdata_seen, reg_rdata));
+      end
+      ack_seen = reg_ack;
+      rdata_seen = reg_rdata;
+    end
+  endtask
+
+  // requests driven by hand, sampled 1 ns after each clk_reg edge
+  task automatic port_raise(input bit write, input logic [11:0] address, input logic [31:0] data);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+  endtask
+
+  task automatic port_wait_ack(input int limit, output bit acked);
+    int cycles;
+    cycles = 0;
+    acked = 1'b0;
+    while (cycles < limit) begin
+      @(posedge clk_reg);
+      #(1.0);
+      cycles++;
+      if (reg_ack === 1'b1) begin
+        acked = 1'b1;
+        break;
+      end
+    end
+    acc_ack_t = cur_t();
+    acc_ack_time = $realtime;
+  endtask
+
+  task automatic port_close();
+    int cycles;
+    reg_req = 1'b0;
+    cycles = 0;
+    while (reg_ack !== 1'b0 && cycles < 20) begin
+      @(posedge clk_reg);
+      #(1.0);
+      cycles++;
+    end
+    if (reg_ack !== 1'b0)
+      fail("reg_ack stays high after reg_req fell");
+  endtask
+
+  task automatic port_wait_low();
+    int cycles;
+    cycles = 0;
+    while (reg_ack !== 1'b0 && cycles < 20) begin
+      @(posedge clk_reg);
+      #(1.0);
+      cycles++;
+    end
+  endtask
+
+  // bank word against the dumps since a base write
+  // The dumps added form one run; every dump whose update ends after the base write and before
+  // the read is in it, and none whose update ends before the base request or that comes after the read.
+  function automatic bit sum_follows(input int s, input int k, input int count, input longint sum, input int base_count,
+                                     input longint base_sum, input longint base_req, input longint base_ack,
+                                     input longint read_req, input longint read_ack);
+    int added;
+    bit ok;
+    added = count - base_count;
+    if (added < 0 || added > 2048)
+      return 1'b0;
+    for (longint first = floor_div(base_req - 40, 32); first <= ceil_div(read_ack, 32) + 1; first++) begin
+      longint last;
+      last = first + added - 1;
+      ok = wrap48(base_sum + psum(s, k, first, added)) == wrap48(sum);
+      for (longint m = floor_div(base_req - 40, 32); m <= ceil_div(read_ack, 32) + 1 && ok; m++) begin
+        if (32 * m > base_ack && 32 * m + 40 < read_req && (m < first || m > last))
+          ok = 1'b0;
+        if (m >= first && m <= last && (32 * m + 40 <= base_req || 32 * m >= read_ack))
+          ok = 1'b0;
+      end
+      if (ok)
+        return 1'b1;
+      if (added == 0)
+        break;
+    end
+    return 1'b0;
+  endfunction
+
+  // register-port reset against an access
+  localparam int PORT_STATE = 6;
+  localparam int PORT_OTHER = 11;
+
+  logic [31:0] port_control [0:7];
+  logic [31:0] port_stage [0:1];
+  logic [31:0] port_capture [0:1];
+  logic [31:0] port_spare [0:1][0:7];
+  logic [31:0] port_spare_high [0:1][0:7];
+  int port_performed = 0;
+  int port_dropped = 0;
+
+  function automatic logic [11:0] threshold_addr(input int i);
+    return 12'h009 + 12'(4 * (i / 2) + i % 2);
+  endfunction
+
+  // slot 3 words, which dumps never update at LAGS 24
+  function automatic logic [11:0] spare_addr(input int s, input int b, input int half);
+    return bank_addr(s, b, PORT_OTHER * 4 + 3, half);
+  endfunction
+
+  function automatic logic [31:0] port_fresh(input int i, input int salt);
+    return 32'h9E37_79B9 * 32'(i * 8 + salt + 1) ^ 32'(salt << 28);
+  endfunction
+
+  task automatic reg_reset_trial(input int i);
+    real delays [0:8] = '{0.35, 0.75, 1.2, 1.6, 2.1, 2.5, 3.0, 3.6, 4.4};
+    real short_lengths [0:3] = '{2.0, 2.3, 2.7, 3.5};
+    string kinds [0:6] = '{"control read", "control write", "coefficient read", "coefficient write", "sum high-half write",
+                           "sum low-half write", "sum low-half read"};
+    string modes [0:2] = '{"a new request raised while rst_reg_n is low", "the request held through the reset",
+                           "a new request raised as rst_reg_n rises"};
+    int kind;
+    int mode;
+    int s;
+    int k;
+    int b;
+    real delay;
+    real length;
+    bit write;
+    bit seen;
+    bit acked;
+    bit performed;
+    int raise_edge;
+    realtime fall_time;
+    longint raise_t;
+    longint follow_ack_t;
+    realtime follow_ack_time;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] expected;
+    logic [11:0] follow_address;
+    logic [31:0] follow_expected;
+    logic [31:0] value;
+    logic [31:0] high;
+    int old_count;
+    longint old_sum;
+    longint old_req;
+    longint old_ack;
+    int count;
+    longint sum;
+    string trial;
+
+    kind = i % 7;
+    mode = (i / 7) % 3;
+    s = (i / 2) % 2;
+    k = 2 + 7 * (i % 3) + (i / 3) % 2;
+    b = (i * 3) % 8;
+    delay = delays[(i + 4 * (i / 7)) % 9];
+    length = (mode == 0) ? 5.5 + 0.5 * (i % 3) : short_lengths[(i + i / 4) % 4];
+    write = kind == 1 || kind == 3 || kind == 4 || kind == 5;
+    trial = $sformatf("register-port reset trial %0d (%0s, rst_reg_n low %0.2f clk_reg cycles after the request for %0.2f cycles, %0s)", i,
+                      kinds[kind], delay, length, modes[mode]);
+
+    // the word under test
+    data = port_fresh(i, 0);
+    case (kind)
+      0, 1: begin
+        address = threshold_addr(i % 8);
+        old_value = port_control[i % 8];
+        data = data & 32'h000F_FFFF;
+        expected = write ? 32'h0 : old_value;
+      end
+      2, 3: begin
+        address = coef_addr(s, 8 + i % 4, 6 + (i / 4) % 4);
+        old_value = coef[s][(8 + i % 4) * 16 + 6 + (i / 4) % 4];
+        expected = write ? 32'h0 : old_value;
+      end
+      4: begin
+        address = lag_addr(s, PORT_STATE, k, 1);
+        old_count = 16'h1000 + 16'(i * 16);
+        old_sum = longint'($signed({16'(i * 97), port_fresh(i, 1)}));
+        reg_wr(lag_addr(s, PORT_STATE, k, 0), 32'(old_sum));
+        reg_wr(address, {16'(old_count), 16'(old_sum >>> 32)});
+        old_req = acc_req_t;
+        old_ack = acc_ack_t;
+        port_stage[s] = port_fresh(i, 2);
+        reg_wr(lag_addr(s, PORT_STATE, k, 0), port_stage[s]);
+        data = {16'h6000 + 16'(i * 16), 16'(data)};
+        expected = 32'h0;
+      end
+      5: begin
+        address = spare_addr(s, b, 0);
+        old_value = port_stage[s];
+        expected = 32'h0;
+      end
+      default: begin
+        address = spare_addr(s, b, 0);
+        old_value = port_capture[s];
+        expected = port_spare[s][b];
+        high = port_spare_high[s][b];
+      end
+    endcase
+
+    // the request that answers after the reset
+    follow_address = (i % 2 == 0) ? coef_addr(1 - s, 8 + (i + 1) % 4, 6 + (i / 4 + 2) % 4) : threshold_addr((i + 3) % 8);
+    follow_expected = (i % 2 == 0) ? coef[1 - s][(8 + (i + 1) % 4) * 16 + 6 + (i / 4 + 2) % 4] : port_control[(i + 3) % 8];
+    if (follow_address == address) begin
+      follow_address = INFO;
+      follow_expected = 32'(LAGS);
+    end
+
+    // interrupted access, raised once the port is idle or, in every fourth trial, as soon as reg_ack is low
+    port_wait_low();
+    repeat ((i % 4 == 3) ? 1 : 4) @(posedge clk_reg);
+    #(1.0);
+    raise_edge = watch_edges;
+    raise_t = cur_t();
+    port_raise(write, address, data);
+    #(delay * reg_period);
+    fall_time = $realtime;
+    watch_fall = watch_edges;
+    watch_rise = -1;
+    rst_reg_n = 1'b0;
+    seen = watch_edges > raise_edge;
+    if (mode != 1)
+      reg_req = 1'b0;
+    if (mode == 0) begin
+      repeat (4) @(posedge clk_reg);
+      #(1.0);
+      port_raise(1'b0, follow_address, 32'h0);
+    end
+    #(fall_time + length * reg_period - $realtime);
+    watch_rise = watch_edges;
+    rst_reg_n = 1'b1;
+    if (mode == 2) begin
+      port_wait_low();
+      port_raise(1'b0, follow_address, 32'h0);
+    end
+
+    // the request standing after the reset
+    port_wait_ack(100, acked);
+    follow_ack_t = acc_ack_t;
+    follow_ack_time = acc_ack_time;
+    if (!acked)
+      fail($sformatf("%s: no acknowledge for the request after the reset", trial));
+    else if (mode == 1 && reg_rdata !== expected)
+      fail($sformatf("%s: the request held through the reset returned %h, expected %h", trial, reg_rdata, expected));
+    else if (mode != 1 && reg_rdata !== follow_expected)
+      fail($sformatf("%s: the read of %h after the reset returned %h, expected %h", trial, follow_address, reg_rdata, follow_expected));
+    port_close();
+
+    // outcome of the interrupted access
+    performed = 1'b0;
+    case (kind)
+      1, 3: begin
+        reg_rd(address, value);
+        performed = value === data;
+        if (value !== data && value !== old_value)
+          fail($sformatf("%s: the written register reads %h, expected the old %h or the new %h", trial, value, old_value, data));
+        if (performed) begin
+          if (kind == 1)
+            port_control[i % 8] = data;
+          else
+            coef[s][(8 + i % 4) * 16 + 6 + (i / 4) % 4] = data;
+        end
+      end
+      4: begin
+        sum_rd(s, k % 8, PORT_STATE * 4 + k / 8, count, sum);
+        port_capture[s] = {16'(count), 16'(sum >>> 32)};
+        performed = sum_follows(s, k, count, sum, int'(data[31:16]), longint'($signed({data[15:0], port_stage[s]})), raise_t,
+                                follow_ack_t, acc_req_t, acc_ack_t);
+        if (!performed && !sum_follows(s, k, count, sum, old_count, old_sum, old_req, old_ack, acc_req_t, acc_ack_t))
+          fail($sformatf("%s: lag %0d of stream %0d reads count %0d sum %0d, which neither the old word (count %0d) nor the new one (count %0d) and the dumps since explain",
+                         trial, k, s, count, sum, old_count, data[31:16]));
+      end
+      5: begin
+        high = port_fresh(i, 3);
+        reg_wr(spare_addr(s, (b + 1) % 8, 1), high);
+        reg_rd(spare_addr(s, (b + 1) % 8, 0), value);
+        port_capture[s] = high;
+        port_spare[s][(b + 1) % 8] = value;
+        port_spare_high[s][(b + 1) % 8] = high;
+        performed = value === data;
+        if (value !== data && value !== old_value)
+          fail($sformatf("%s: the staging register holds %h, expected the old %h or the new %h", trial, value, old_value, data));
+        port_stage[s] = value;
+      end
+      6: begin
+        reg_rd(spare_addr(s, 0, 1), value);
+        performed = value === high;
+        if (value !== high && value !== old_value)
+          fail($sformatf("%s: the capture register holds %h, expected the old %h or %h from the read", trial, value, old_value, high));
+        port_capture[s] = value;
+      end
+      default: begin
+      end
+    endcase
+
+    $display("%s: %0s, acknowledged %0.1f ns after the reset ended", trial,
+             (kind == 0 || kind == 2) ? "read" : performed ? "performed" : "not performed", follow_ack_time - (fall_time + length * reg_period));
+
+    // a request no clk_reg edge saw is not performed, and one held through the reset is taken again
+    if (kind == 1 || kind == 3 || kind >= 4) begin
+      if (mode == 1 && !performed)
+        fail($sformatf("%s: the request held through the reset was not performed", trial));
+      else if (mode != 1 && !seen && performed)
+        fail($sformatf("%s: performed, though no clk_reg edge saw the request before rst_reg_n fell", trial));
+      if (mode != 1) begin
+        if (performed)
+          port_performed++;
+        else
+          port_dropped++;
+      end
+    end
+  endtask
+
+  task automatic test_reg_reset();
+    power_up(0);
+    check_info();
+    fork
+      begin
+        watch_on = 1'b1;
+        port_watch();
+      end
+    join_none
+
+    // known contents
+    for (int s = 0; s < 2; s++) begin
+      for (int st = 8; st < 12; st++)
+        for (int w = 6; w < 10; w++)
+          coef_wr(s, st, w, 32'hC000_0000 ^ 32'(s << 24) ^ 32'(st << 12) ^ 32'(w * 32'h0101));
+      program_state(s, PORT_STATE, TAPS_IDENT, default_codes(s, PORT_STATE));
+      for (int b = 0; b < 8; b++) begin
+        reg_wr(spare_addr(s, b, 0), port_fresh(2000 + s * 8 + b, 5));
+        reg_wr(spare_addr(s, b, 1), port_fresh(1000 + s * 8 + b, 4));
+        port_spare[s][b] = port_fresh(2000 + s * 8 + b, 5);
+        port_spare_high[s][b] = port_fresh(1000 + s * 8 + b, 4);
+      end
+    end
+
+    // dumps run into the sums of the state in force
+    stim_kind = STIM_MAIN;
+    stim_t0 = 32;
+    sums_zero = 1'b0;
+    reset_and_enable(PORT_STATE, 32'h1);
+    port_stage = '{32'h0, 32'h0};
+    port_capture = '{32'h0, 32'h0};
+    for (int i = 0; i < 8; i++) begin
+      port_control[i] = 32'h0003_0000 + 32'(i * 32'h1111);
+      reg_wr(threshold_addr(i), port_control[i]);
+    end
+
+    for (int i = 0; i < 42; i++)
+      reg_reset_trial(i);
+    $display("interrupted accesses: %0d performed, %0d not performed", port_performed, port_dropped);
+    if (port_performed == 0 || port_dropped == 0)
+      fail($sformatf("the interrupted writes gave %0d performed and %0d not performed, expected both outcomes", port_performed, port_dropped));
+
+    // requests first raised while rst_reg_n is low
+    for (int i = 0; i < 3; i++) begin
+      bit acked;
+      realtime fall_time;
+      port_wait_low();
+      @(posedge clk_reg);
+      #(1.0);
+      fall_time = $realtime;
+      watch_fall = watch_edges;
+      watch_rise = -1;
+      rst_reg_n = 1'b0;
+      repeat (1 + 3 * i) @(posedge clk_reg);
+      #(1.0);
+      port_raise(1'b0, threshold_addr(i + 4), 32'h0);
+      #(fall_time + (7.5 + i) * reg_period - $realtime);
+      watch_rise = watch_edges;
+      rst_reg_n = 1'b1;
+      port_wait_ack(100, acked);
+      if (!acked)
+        fail($sformatf("no acknowledge for the read raised %0d clk_reg edges after rst_reg_n fell", 1 + 3 * i));
+      else if (reg_rdata !== port_control[i + 4])
+        fail($sformatf("the read raised %0d clk_reg edges after rst_reg_n fell returned %h, expected %h", 1 + 3 * i, reg_rdata,
+                       port_control[i + 4]));
+      port_close();
+    end
+
+    reg_check(TRK_INTERVAL, 32'h0000_0808);
+    repeat (4) @(posedge clk_reg);
+    watch_on = 1'b0;
+    $display("%0d acknowledges watched", watch_acks);
+  endtask
+
   // watchdog
   initial begin
     real limit;
@@ -2984,6 +3419,7 @@ module outflow_dec_tb;
       "resets": limit = 40000.0;
       "limits": limit = 250000.0;
       "clocks": limit = 20000.0;
+      "reg_reset": limit = 60000.0;
       default: limit = 1000.0;
     endcase
     #(limit);
@@ -3018,6 +3454,7 @@ module outflow_dec_tb;
       "resets": test_resets();
       "limits": test_limits();
       "clocks": test_clocks();
+      "reg_reset": test_reg_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_d4(8);
