@@ -66,7 +66,8 @@
       "+test=resets",
       "+test=limits",
       "+test=clocks",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=fs_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3404,6 +3404,224 @@ module outflow_dec_tb;
     $display("%0d acknowledges watched", watch_acks);
   endtask
 
+  // sample reset against register traffic
+  localparam int FS_SPARE = 13;
+
+  logic [11:0] fs_control [0:13] = '{12'h000, 12'h004, 12'h008, 12'h009, 12'h00A, 12'h00C, 12'h00D, 12'h00E, 12'h010, 12'h011, 12'h012,
+                                     12'h014, 12'h015, 12'h016};
+  logic [31:0] fs_reset_value [0:13] = '{32'h0, 32'h0000_0808, 32'h0, 32'h000F_FC00, 32'h0000_03FF, 32'h0, 32'h000F_FC00, 32'h0000_03FF,
+                                         32'h0, 32'h000F_FC00, 32'h0000_03FF, 32'h0, 32'h000F_FC00, 32'h0000_03FF};
+  logic [31:0] fs_mask [0:13] = '{32'h0000_0007, 32'h0000_FFFF, 32'h0000_011F, 32'h000F_FFFF, 32'h000F_FFFF, 32'h0000_011F, 32'h000F_FFFF,
+                                  32'h000F_FFFF, 32'h0000_011F, 32'h000F_FFFF, 32'h000F_FFFF, 32'h0000_011F, 32'h000F_FFFF, 32'h000F_FFFF};
+
+  // slot 3 words of a state that is never loaded, so no dump changes them
+  function automatic logic [11:0] fs_word(input int s, input int b, input int half);
+    return bank_addr(s, b, FS_SPARE * 4 + 3, half);
+  endfunction
+
+  // every control register away from its reset value, retune left off
+  task automatic fs_scatter(input int salt);
+    logic [31:0] value;
+    for (int i = 1; i < 14; i++) begin
+      value = (32'h5A5A_5A5A ^ 32'(salt * 32'h0101_0101) ^ 32'(i << 4)) & fs_mask[i];
+      if (value == fs_reset_value[i])
+        value ^= 32'h1;
+      reg_wr(fs_control[i], value);
+    end
+    reg_wr(CTRL, 32'h6);
+  endtask
+
+  task automatic fs_check_reset(input string where, input int skip = -1);
+    logic [31:0] data;
+    for (int i = 0; i < 14; i++)
+      if (i != skip) begin
+        reg_rd(fs_control[i], data);
+        if (data !== fs_reset_value[i])
+          fail($sformatf("%s: register %h reads %h, expected its reset value %h", where, fs_control[i], data, fs_reset_value[i]));
+      end
+    reg_rd(STATUS, data);
+    if (data !== 32'h0)
+      fail($sformatf("%s: STATUS reads %h, expected 0", where, data));
+  endtask
+
+  // sample reset while a request is held, checked at each clk_reg edge
+  task automatic fs_hold_through(input string what, input real offset, input logic [31:0] rdata);
+    bit done;
+    done = 1'b0;
+    fork
+      begin
+        sample_reset(40, offset);
+        wait_d4(24);
+        done = 1'b1;
+      end
+      begin
+        while (!done) begin
+          @(posedge clk_reg);
+          #(1.0);
+          if (reg_ack !== 1'b1 || reg_rdata !== rdata) begin
+            fail($sformatf("%s: reg_ack %b reg_rdata %h while the request is held through the sample reset, expected 1 and %h",
+                           what, reg_ack, reg_rdata, rdata));
+            break;
+          end
+        end
+      end
+    join
+  endtask
+
+  // request acknowledged before a sample reset and held through it
+  task automatic fs_held_request(input string what, input bit write, input logic [11:0] address, input logic [31:0] data,
+                                 input logic [31:0] rdata, input real offset);
+    bit acked;
+    @(posedge clk_reg);
+    #(1.0);
+    port_raise(write, address, data);
+    port_wait_ack(100, acked);
+    if (!acked || reg_rdata !== rdata)
+      fail($sformatf("%s before the sample reset: reg_ack %b reg_rdata %h, expected 1 and %h", what, reg_ack, reg_rdata, rdata));
+    fs_hold_through(what, offset, rdata);
+    port_close();
+  endtask
+
+  // request raised while rst_fs_n is low, answered after R
+  task automatic fs_raise_in_reset(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] rdata,
+                                   input real offset = 0.3);
+    fork
+      sample_reset(40, offset);
+      begin
+        wait_fs(16);
+        reg_access(write, address, data, rdata, 1'b1);
+      end
+    join
+    if (acc_ack_time < r_time)
+      fail($sformatf("the %0s of %h raised while rst_fs_n was low was acknowledged %0.1f ns before R", write ? "write" : "read", address,
+                     r_time - acc_ack_time));
+  endtask
+
+  task automatic test_fs_reset();
+    logic [31:0] data;
+    int early;
+    int late;
+    real offsets [0:5] = '{0.1, 0.3, 0.55, 0.8, 0.2, 0.65};
+    power_up(0);
+    check_info();
+    fork
+      begin
+        watch_on = 1'b1;
+        port_watch();
+      end
+    join_none
+    for (int s = 0; s < 2; s++)
+      for (int b = 0; b < 8; b++) begin
+        reg_wr(fs_word(s, b, 0), 32'hA0A0_0000 ^ 32'(s << 12 | b << 8 | b));
+        reg_wr(fs_word(s, b, 1), 32'h0B0B_0000 ^ 32'(s << 12 | b << 8 | b));
+      end
+    for (int w = 6; w < 10; w++)
+      coef_wr(1, FS_SPARE, w, 32'h7E00_0000 | 32'(w * 32'h0003_0507));
+
+    // write acknowledged, then held through the reset
+    fs_scatter(1);
+    fs_held_request("write of 011", 1'b1, 12'h011, 32'h0002_468A, 32'h0, offsets[0]);
+    reg_check(12'h011, 32'h0002_468A);
+    fs_check_reset("after a write held through the sample reset", 9);
+
+    // read acknowledged, then held through the reset
+    fs_scatter(2);
+    reg_wr(TRK_INTERVAL, 32'h0000_1A2B);
+    fs_held_request("read of TRK_INTERVAL", 1'b0, TRK_INTERVAL, 32'h0, 32'h0000_1A2B, offsets[1]);
+    repeat (3) @(posedge clk_reg);
+    #(1.0);
+    if (reg_rdata !== 32'h0000_1A2B)
+      fail($sformatf("reg_rdata is %h after the held read closed, expected 00001a2b until the next acknowledge", reg_rdata));
+    fs_check_reset("after a read held through the sample reset");
+
+    // sum high-half write held through the reset is repeated with the staging register at 0
+    reg_wr(fs_word(0, 2, 0), 32'h1234_5678);
+    fs_held_request("sum high-half write", 1'b1, fs_word(0, 2, 1), 32'h0042_0042, 32'h0, offsets[2]);
+    reg_check(fs_word(0, 2, 0), 32'h0);
+    reg_check(fs_word(0, 2, 1), 32'h0042_0042);
+
+    // sum low-half read held through the reset is repeated and loads the capture register again
+    fs_held_request("sum low-half read", 1'b0, fs_word(1, 3, 0), 32'h0, 32'hA0A0_0000 ^ 32'h1303, offsets[3]);
+    reg_check(fs_word(1, 0, 1), 32'h0B0B_0000 ^ 32'h1303);
+
+    // requests raised while rst_fs_n is low
+    fs_scatter(3);
+    reg_wr(TRK_INTERVAL, 32'h0000_2C2C);
+    fs_raise_in_reset(1'b0, TRK_INTERVAL, 32'h0, data);
+    if (data !== 32'h0000_0808)
+      fail($sformatf("TRK_INTERVAL read raised during the sample reset returned %h, expected the reset value 00000808", data));
+    fs_raise_in_reset(1'b1, 12'h012, 32'h0007_1357, data, 0.7);
+    reg_check(12'h012, 32'h0007_1357);
+    fs_check_reset("after a write raised during the sample reset", 10);
+    fs_raise_in_reset(1'b1, fs_word(0, 6, 0), 32'hCAFE_0006, data, 0.15);
+    reg_wr(fs_word(0, 7, 1), 32'h0077_0077);
+    reg_check(fs_word(0, 7, 0), 32'hCAFE_0006);
+    reg_wr(fs_word(1, 1, 0), 32'h8765_4321);
+    fs_raise_in_reset(1'b1, fs_word(1, 4, 1), 32'h0044_0044, data, 0.45);
+    reg_check(fs_word(1, 4, 0), 32'h0);
+    reg_check(fs_word(1, 4, 1), 32'h0044_0044);
+    fs_raise_in_reset(1'b0, fs_word(0, 1, 0), 32'h0, data, 0.75);
+    if (data !== (32'hA0A0_0000 ^ 32'h0101))
+      fail($sformatf("low-half read raised during the sample reset returned %h, expected %h", data, 32'hA0A0_0000 ^ 32'h0101));
+    reg_check(fs_word(0, 5, 1), 32'h0B0B_0000 ^ 32'h0101);
+    fs_raise_in_reset(1'b0, coef_addr(1, FS_SPARE, 8), 32'h0, data, 0.35);
+    if (data !== coef[1][FS_SPARE * 16 + 8])
+      fail($sformatf("coefficient read raised during the sample reset returned %h, expected %h", data, coef[1][FS_SPARE * 16 + 8]));
+    fs_raise_in_reset(1'b0, STATUS, 32'h0, data, 0.6);
+    if (data !== 32'h0)
+      fail($sformatf("STATUS read raised during the sample reset returned %h, expected 0", data));
+
+    // reads raised around the fall of rst_fs_n
+    early = 0;
+    late = 0;
+    // One acknowledged before R returns the value from before the reset, and one answered after R is
+    // performed from the start there and returns the reset value.
+    for (int i = 0; i < 8; i++) begin
+      int c;
+      real lead;
+      logic [31:0] value;
+      realtime raise_time;
+      realtime fall_time;
+      bit before_r;
+      c = 3 + i;
+      lead = 4.5 * real'(i) - 4.0;
+      value = (32'h0009_0000 + 32'(i * 32'h0000_1357)) & fs_mask[c];
+      reg_wr(fs_control[c], value);
+      fork
+        begin
+          @(posedge clk_reg);
+          #(40.0 - lead);
+          raise_time = $realtime;
+          reg_access(1'b0, fs_control[c], 32'h0, data, 1'b1);
+        end
+        begin
+          @(posedge clk_reg);
+          #(40.0);
+          fall_time = fs_edge_time + fs_period + offsets[i % 6];
+          sample_reset(40, offsets[i % 6]);
+        end
+      join
+      before_r = acc_ack_time < r_time;
+      if (before_r && data !== value)
+        fail($sformatf("read of %h raised %0.1f ns before rst_fs_n fell and acknowledged before R returned %h, expected %h", fs_control[c],
+                       fall_time - raise_time, data, value));
+      else if (!before_r && data !== fs_reset_value[c])
+        fail($sformatf("read of %h raised %0.1f ns before rst_fs_n fell and acknowledged after R returned %h, expected the reset value %h",
+                       fs_control[c], fall_time - raise_time, data, fs_reset_value[c]));
+      if (before_r)
+        early++;
+      else
+        late++;
+      $display("read of %h raised %0.1f ns before rst_fs_n fell: acknowledged %0s R", fs_control[c], fall_time - raise_time,
+               before_r ? "before" : "after");
+    end
+    if (early == 0 || late == 0)
+      fail($sformatf("reads around the fall of rst_fs_n were acknowledged %0d times before R and %0d times after, expected both", early, late));
+
+    repeat (4) @(posedge clk_reg);
+    watch_on = 1'b0;
+  endtask
+
   // watchdog
   initial begin
     real limit;
@@ -3420,6 +3638,7 @@ module outflow_dec_tb;
       "limits": limit = 250000.0;
       "clocks": limit = 20000.0;
       "reg_reset": limit = 60000.0;
+      "fs_reset": limit = 40000.0;
       default: limit = 1000.0;
     endcase
     #(limit);
@@ -3455,6 +3674,7 @@ module outflow_dec_tb;
       "limits": test_limits();
       "clocks": test_clocks();
       "reg_reset": test_reg_reset();
+      "fs_reset": test_fs_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_d4(8);
