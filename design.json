@@ -64,7 +64,10 @@
       "+test=dump_phase",
       "+test=saturation",
       "+test=resets",
-      "+test=limits"
+      "+test=limits",
+      "+test=clocks",
+      "+test=reg_reset",
+      "+test=fs_reset"
     ]
   },
   "spec": "doc/spec.rst",
