@@ -572,8 +572,10 @@ misses the first edge.
      - ignored until R
      - no effect
    * - ``reg_ack``, ``reg_rdata``
-     - No access is performed or acknowledged between the 12th edge after
-       the fall and R.
+     - No access is performed between the 12th edge after the fall and R.
+       An access performed before the 12th edge can still raise ``reg_ack``
+       up to 3 clk_reg cycles later, through the acknowledge synchronizer,
+       and no other is acknowledged before R.
      - ``reg_ack`` low and ``reg_rdata`` 0. No request is taken until the
        8th clk_reg edge after the rise.
 
@@ -642,7 +644,12 @@ Requests that meet
        performed and acknowledged, before the reset. It is acknowledged
        only if it was not acknowledged before. A SUM high-half write
        repeated this way uses the staging register, which is 0 after the
-       reset.
+       reset. The clk_d4 side sees the request through two flops, so an
+       access counts as held at R until its handshake closes, at the
+       clk_reg edge at which ``reg_ack`` falls. One whose ``reg_ack`` falls
+       after the clk_d4 rising edge before R is performed again, and a
+       write of a control register then stands after the reset. One whose
+       ``reg_ack`` falls before that edge is undone by the reset.
    * - Register access against ``rst_reg_n``
      - A request that the clk_d4 side has taken is performed once and not
        acknowledged. One that it has not seen is not performed.

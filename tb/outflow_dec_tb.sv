@@ -193,6 +193,10 @@ module outflow_dec_tb;
   longint acc_req_t = 0;
   longint acc_ack_t = 0;
   realtime acc_ack_time = 0;
+  realtime ack_fall_time = 0;
+
+  always @(negedge reg_ack)
+    ack_fall_time = $realtime;
 
   // lag scratch
   int lag_n = 0;
@@ -3572,6 +3576,9 @@ module outflow_dec_tb;
     logic [31:0] data;
     int early;
     int late;
+    int repeated;
+    int undone;
+    int edge_hits;
     real offsets [0:5] = '{0.1, 0.3, 0.55, 0.8, 0.2, 0.65};
     power_up(0);
     check_info();
@@ -3688,6 +3695,65 @@ module outflow_dec_tb;
     end
     if (early == 0 || late == 0)
       fail($sformatf("reads around the fall of rst_fs_n were acknowledged %0d times before R and %0d times after, expected both", early, late));
+
+    // writes raised around the fall of rst_fs_n
+    // The clk_d4 side sees the request through two flops, so a write whose reg_ack is still high at the
+    // clk_d4 edge before R counts as held at R and is performed again after it. One whose handshake has
+    // closed by then is undone by the reset, and one whose reg_ack falls on that edge may go either way.
+    repeated = 0;
+    undone = 0;
+    edge_hits = 0;
+    for (int i = 0; i < 12; i++) begin
+      int c;
+      real lead;
+      logic [31:0] value;
+      logic [31:0] written;
+      realtime raise_time;
+      realtime fall_time;
+      realtime boundary;
+      realtime ack_fall;
+      bit held;
+      bit on_edge;
+      c = 3 + i % 11;
+      lead = 3.0 * real'(i) - 4.0;
+      value = (32'h0005_0000 + 32'(i * 32'h0000_2468)) & fs_mask[c];
+      written = value ^ (32'h0000_0111 & fs_mask[c]);
+      reg_wr(fs_control[c], value);
+      fork
+        begin
+          @(posedge clk_reg);
+          #(40.0 - lead);
+          raise_time = $realtime;
+          reg_access(1'b1, fs_control[c], written, data, 1'b1);
+        end
+        begin
+          @(posedge clk_reg);
+          #(40.0);
+          fall_time = fs_edge_time + fs_period + offsets[i % 6];
+          sample_reset(40, offsets[i % 6]);
+        end
+      join
+      boundary = r_time - 4.0 * fs_period;
+      ack_fall = ack_fall_time;
+      held = ack_fall > boundary;
+      on_edge = ack_fall > boundary - 0.05 && ack_fall < boundary + 0.05;
+      reg_rd(fs_control[c], data);
+      if (on_edge ? (data !== written && data !== fs_reset_value[c]) : (data !== (held ? written : fs_reset_value[c])))
+        fail($sformatf("write of %h raised %0.1f ns before rst_fs_n fell, reg_ack fell %0.3f ns from the clk_d4 edge before R: reads %h, expected %h",
+                       fs_control[c], fall_time - raise_time, ack_fall - boundary, data, held ? written : fs_reset_value[c]));
+      if (on_edge)
+        edge_hits++;
+      else if (held)
+        repeated++;
+      else
+        undone++;
+      $display("write of %h raised %0.1f ns before rst_fs_n fell: reg_ack fell %0.3f ns from the clk_d4 edge before R, %0s", fs_control[c],
+               fall_time - raise_time, ack_fall - boundary,
+               on_edge ? "on the edge" : held ? "performed again after R" : "undone by the reset");
+    end
+    if (repeated == 0 || undone == 0)
+      fail($sformatf("writes around the fall of rst_fs_n: %0d performed again after R and %0d undone by the reset, expected both",
+                     repeated, undone));
 
     repeat (4) @(posedge clk_reg);
     watch_on = 1'b0;
