@@ -350,6 +350,23 @@ operation at the new period, limits and mode changes, and the budgets.
      - the limits run of the main bench in both configurations; the own
        check ``limits_late_step``, in which the run fails at both grades on
        a first step one settled dump late
+   * - SG-R8
+     - Found by a trial of the main bench's new ``fs_reset`` run. The
+       interface performed again after R an access whose request was still
+       held at R, without saying where that is judged. A write
+       acknowledged during a sample reset and lowered 9 ns before R was
+       still seen by the clk_d4 side through its two flops, and stood after
+       the reset at 1228.8 MHz, where firmware reading the interface would
+       expect the reset value. The interface also forbade an acknowledge
+       between the 12th edge and R, which the acknowledge synchronizer
+       gives for an access performed just before the 12th edge.
+     - low
+     - The interface judges the request at the clk_reg edge at which
+       ``reg_ack`` falls, against the clk_d4 edge before R, and allows the
+       acknowledge of an access performed before the 12th edge up to 3
+       clk_reg cycles later. The RTL does not change.
+     - the writes around the fall of ``rst_fs_n`` in the ``fs_reset`` run
+       of the main bench, in both configurations
 
 The same reading found these parts sound: the periods of the new grade, the
 clk_d2 and clk_d4 paths with the snapshot multicycle, the one-cycle add

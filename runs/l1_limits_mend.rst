@@ -121,3 +121,104 @@ With a patch that changes only a comment, the check failed as it must
 late"). The bench of commit ec749f0 also fails on the planted fault at
 1105.92 MHz, but only later, in ``limit_sweep`` ("stream 0 did not step at
 R+103996").
+
+Runs for the survivors and the register-port gaps
+-------------------------------------------------
+
+A release counts the main bench alone, where mutants 13 and 91 of run M2
+survived. Three runs were added to the main bench, which now has twelve,
+the most that sign-off takes. They are listed in both design descriptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives and checks
+     - Catches
+   * - ``clocks``
+     - ``test_mode`` high for 4 clk_fs cycles at power-up, with
+       ``dfe_clk`` following the clk_fs port; four pulses that give the
+       register side a clk_fs edge inside a clk_reg high phase, at which
+       ``reg_ack`` must fall; one pulse that gives clk_d2 a single edge,
+       after which most DFE outputs must leave the func-mode values; a
+       sample reset, after which they must return
+     - mutant 13 (``reg_ack is still high after edge R+380, which
+       test_mode gave the register side with reg_req low``)
+   * - ``reg_reset``
+     - 42 control, coefficient and sum accesses interrupted by
+       ``rst_reg_n`` 0.35 to 4.4 clk_reg cycles after the request, with the
+       next request raised while the reset is low, held through it, or
+       raised as it rises, and 3 requests first raised while ``rst_reg_n``
+       is low; ``reg_ack`` and ``reg_rdata`` are watched at every clk_reg
+       edge, and every interrupted write must be performed once or not at
+       all
+     - mutant 91 (``reg_ack 0 reg_rdata c0009808 at clk_reg edge 6 after
+       rst_reg_n fell, with no acknowledge since; expected 0 and 0``)
+   * - ``fs_reset``
+     - requests acknowledged before a sample reset and held through it,
+       requests raised while ``rst_fs_n`` is low, and reads and writes
+       raised around its fall, against the interface's rows on accesses
+       against ``rst_fs_n``; every control register back at its reset
+       value
+     - mutant 91 (``reg_rdata changed from 00001a2b to 00000808 with no
+       acknowledge``), first in sign-off's draw
+
+The register-port bench's listed gaps are judged as follows. Writes of the
+sums were already judged by the ``registers`` run against the dumps ("read
+count %0d after write of count %0d" and the ordering check of bank
+accesses) and by the ``saturation`` run; interrupted sum writes followed
+by dumps are new in ``reg_reset`` and ``fs_reset``. ``rst_fs_n`` during
+register traffic is judged by ``fs_reset``. Requests raised while a reset
+is low are judged by ``reg_reset`` (``rst_reg_n``) and ``fs_reset``
+(``rst_fs_n``).
+
+A first trial of writes raised around the fall of ``rst_fs_n`` expected
+every write acknowledged before R to be undone by the reset, and failed at
+1228.8 MHz::
+
+   write of 010 raised 11.7 ns before rst_fs_n fell and acknowledged before R left 00000102, expected 00000000
+
+The write was acknowledged during the reset and its request lowered 9 ns
+before R, but the clk_d4 side sees the request through two flops, so it was
+still held at R and was performed again, as the interface's row on accesses
+against ``rst_fs_n`` provides. The RTL was not changed. The run now judges
+each write by the clk_reg edge at which ``reg_ack`` falls: after the clk_d4
+edge before R it must be performed again, before it undone, and on that
+edge either outcome stands. The trials reach both outcomes at both grades,
+and the rule held 0.069 ns after and 0.051 ns before that edge at
+1228.8 MHz. The interface now states the bound, and that an access
+performed before the 12th edge can still raise ``reg_ack`` up to 3 clk_reg
+cycles later.
+
+Weak points: ``clocks`` only requires the DFE outputs to move after the
+clk_d2 edge and does not predict them; ``reg_reset`` accepts either
+outcome for a write whose reset falls between the request's first clk_reg
+edge and the clk_d4 side's sight of it (11 performed, 9 not); a write whose
+``reg_ack`` falls on the clk_d4 edge before R may go either way.
+
+Bench changes against ec749f0
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hunk
+     - Change
+     - Reason
+   * - ``@@ -193``
+     - ``ack_fall_time``, the time of the last fall of ``reg_ack``
+     - the writes around the fall of ``rst_fs_n`` in ``fs_reset``
+   * - ``@@ -2394``
+     - ``limit_first_delay`` and ``limit_first_step``, new
+     - the first step of each loaded state, judged in ``limit_loads``
+   * - ``@@ -2458``
+     - ``limit_loads`` sets ``trk_on`` once the loaded codes are at the
+       pins, runs its STATUS read and coefficient writes beside
+       ``limit_first_step``, judges the first step and reads STATUS again
+     - the race found by run G16; no check is removed or narrowed
+   * - ``@@ -2803``
+     - the tasks of runs ``clocks``, ``reg_reset`` and ``fs_reset``
+     - mutants 13 and 91, and the register-port gaps
+   * - ``@@ -2817`` and ``@@ -2850``
+     - the three runs in the watchdog and the dispatch
+     - the same

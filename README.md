@@ -232,7 +232,11 @@ power-up starts that judges the first release edge (its bad input is the
 sequencer before commit 2851b70), the SLVT share and utilization, the register clock check of both
 modes (its bad input is the netlist that synthesis gives with
 `KEEP_OPEN_CLOCK_GATES=1`), and the clock table of insertion delay and
-skew. `make placement_compare` places the 1.0 netlist, rebuilt that way,
+skew. `limits_late_step` applies a deliberate fault to a copy of the
+project, in which the first tracking step after each load comes one
+settled dump late, and requires sign-off's bench check of both grades to
+fail on the main bench's limits run with the first step's time; with a
+patch that changes only a comment it fails, as it must (run L1). `make placement_compare` places the 1.0 netlist, rebuilt that way,
 and a copy with every 75th cell resized beside the main build, and prints
 the comparison of run P2. `make liberty_compare` compares the Liberty views with the
 block's own timing.
@@ -271,7 +275,7 @@ release 2.0 to the Status section below).
 | `make views` | the hand-off views below; it runs the flow to the final database first if that is not built |
 | `make liberty_compare` | every figure of every port of the Liberty views, early and late at SS and FF, read by a one-cell top as `doc/integration.rst` gives, against the block's flat timing at 16 conditions between the table points: within 5 ps and never optimistic (`liberty_compare_bad` must reject `reg_rdata[0]` scaled by 1.05 and by 0.99) |
 | `make clock_table` | insertion delay and skew per clock and at each crossing, at SS and FF, against the targets, written to `doc/clock_table.rst` (`CLOCK_TABLE_RUN` names the run) |
-| `make own_checks` | scan shift, four-state reset, power-up reset, threshold-share and register clock checks, each with its bad input |
+| `make own_checks` | scan shift, four-state reset, power-up reset, threshold-share and register clock checks, each with its bad input, and `limits_late_step`, in which sign-off's bench check of both grades must fail on a planted fault (`tests/cases/limits_first_step_late.patch`) |
 | `make place report_modes` | synthesis through placement repair, then setup and hold per clock in both modes |
 | `make cases` | the bench vectors from the reference model (`model/make_cases.py`) |
 | `make clean` | removes `build/outflow_dec` and `build/signoff` |
