@@ -9,7 +9,8 @@ CHECKS_RTL ?= rtl
 .PHONY: own_checks scan_shift scan_shift_bad reset_x reset_x_bad reset_start reset_start_bad vt_share vt_share_bad \
   registers_clocked registers_clocked_bad limits_late_step
 
-own_checks: scan_shift scan_shift_bad reset_x reset_x_bad reset_start reset_start_bad vt_share vt_share_bad registers_clocked registers_clocked_bad
+own_checks: scan_shift scan_shift_bad reset_x reset_x_bad reset_start reset_start_bad vt_share vt_share_bad registers_clocked registers_clocked_bad \
+  limits_late_step
 
 # scan shift through every chain of the database's netlist
 scan_shift: $(CHECKS_DB)
