@@ -222,3 +222,66 @@ Bench changes against ec749f0
    * - ``@@ -2817`` and ``@@ -2850``
      - the three runs in the watchdog and the dispatch
      - the same
+
+Results
+-------
+
+``bash .ci/run`` in a clean clone of commit cf56bbd with an empty home
+folder ran ``signoff run --only lock,design,bench,coverage,mutants`` for
+both configurations. Both passed every item (lock N/A there, since the
+clone has no locked reference). Every bench run passed, the 12 together
+in 34 s at 1105.92 MHz and 26 s at 1228.8 MHz, and lines reached 99.3% and
+branches 99.0% at both grades. The main bench alone now catches 29 of the
+30 mutants drawn over all modules and 18 of the 20 in control logic, and
+one more (102) was proved to change no output. The three survivors are
+the ``halfband_d2`` mutants 7, 92 and 95 that run M2 argues equivalent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Run that caught it, 1105.92 MHz
+     - 1228.8 MHz
+   * - 6
+     - ``rtl/retune.sv``: ``rst_d4`` inverted in the logic of ``state_valid``
+     - ``retune``
+     - ``retune``
+   * - 20
+     - ``rtl/retune.sv``: the reset value of ``data_pending`` inverted
+     - ``tracking``
+     - ``tracking``
+   * - 28
+     - a constant bit of the tap staging write in ``u_retune``
+     - ``dsp``
+     - ``dsp``
+   * - 94
+     - ``rtl/retune.sv``: ``!retune_read[s]`` stuck at 0 in ``write_back``
+     - ``tracking``
+     - ``tracking``
+   * - 106
+     - ``rtl/retune.sv``: the state change stuck at 0 in ``start``
+     - ``retune``
+     - ``retune``
+   * - 107
+     - ``rtl/retune.sv``: the state match of ``code_write`` inverted
+     - ``tracking``
+     - ``tracking``
+   * - 110
+     - ``rtl/retune.sv``: a constant bit of ``track_clear`` inverted
+     - ``tracking``
+     - ``tracking``
+   * - 13
+     - ``rtl/clock_mux.sv``: the select of ``u_mux_d2`` stuck at 0
+     - ``clocks``
+     - ``clocks``
+   * - 91
+     - ``rtl/reg_port.sv``: the REQUESTING match of ``reg_rdata`` held at 1
+     - ``fs_reset``
+     - ``reg_reset``
+
+Sign-off names the first run that failed on each mutant, so these are the
+runs listed in ``mutants/mutants.csv``. Gate-level simulation of the new
+bench, ``signoff run --only gatesim`` of both configurations on run G16's
+netlists (the RTL has not changed since), passed all 24 items at each
+grade.
