@@ -191,6 +191,12 @@ Open:
 - the Liberty comparison does not judge pin capacitances, and no TT or
   shift-mode view is written; the views rest on typical-only SRAM models
   and are estimates;
+- the main bench's `clocks` run only requires the DFE outputs to move
+  after the clk_d2 edge that `test_mode` gives, without predicting them,
+  its `reg_reset` run accepts either outcome for a write whose reset
+  comes before the clk_d4 side has seen it, and its `fs_reset` run
+  either outcome for a write whose `reg_ack` falls on the clk_d4 edge
+  before R (run L1);
 - the bench's limits run checks the one-edge delay through
   a STATUS read landing in the cycle of a set, which assumes that a load's
   one-edge delay of a write-back applies to its own stream only and that a
@@ -206,15 +212,8 @@ Open:
   over the whole block in its first pass, so 394 nets outside the ECO's
   list, 280 of the 1,408 clock nets among them, had other wiring than in
   release 1.2; a route that leaves held nets as they stand was not found;
-- the mutation run at a release counts the design's own bench alone, and
-  there mutant 13 of run M2, the select of `u_clock_reset.u_mux_d2` stuck
-  at 0 at the select inverter of `u_mux_reg` (`rtl/clock_mux.sv`),
-  survives, since the locked main bench never sets `test_mode`; the
-  bypass bench catches it, and no new bench file can change the count at
-  a release;
-- the register-port bench does not try interrupted writes to the sums,
-  `rst_fs_n` during register traffic, or requests first raised while
-  `rst_reg_n` is low.
+- the main bench has twelve runs, the most that sign-off takes, so a
+  further test of the main bench must join an existing run.
 
 Known notes of a passing run: `signoff run --early` notes that the
 multicycle paths of the snapshot bus (`constraints/func.sdc`, clk_fs to
@@ -255,8 +254,8 @@ lock, design, bench, coverage and mutants checks for each grade
 (`make function function_1229`), the flow through placement, the floorplan check on the stitched placement
 and on a copy with a macro turned by 90 degrees (which must fail),
 `signoff run --early` of each grade on the stitched placement, and the
-project's own checks on the placement. It took about 18 minutes on seven
-processors for commit 98e14fe in a clean clone with an empty home folder,
+project's own checks on the placement. It took about 13 minutes on seven
+processors for commit 6a18ca4 in a clean clone with an empty home folder,
 and OpenROAD runs four threads there.
 A check's bad input prints the misses that it finds and then a line saying
 that it was rejected, as it must be. The signoff runs end in
