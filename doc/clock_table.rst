@@ -4,7 +4,7 @@ Outflow-DEC Clock Table
 
 This page holds the measured insertion delay and skew of every clock of the block, at each crossing
 between clocks and against each set_max_delay bound, as written by ``make clock_table`` in run
-``G16``.
+``G17``.
 
 Latency is counted from the clock port to a register clock pin, midway between early and late
 arrival, and skew is the spread of the latencies in a row. A crossing row holds the registers of

@@ -272,7 +272,7 @@ operation at the new period, limits and mode changes, and the budgets.
        endpoints within 90.4 ps of zero by unit (run S1: -11.8 ps over 8
        endpoints, all in the post-filters and one lag group);
        the locked bench on the RTL and netlists; setup in the sign-off of
-       both configurations in the release run (run G16: +21.0 ps at
+       both configurations in the release run (run G17: +21.0 ps at
        1228.8 MHz, +111.4 ps at 1105.92 MHz)
    * - SG-R2
      - Both configurations named ``design.json``, with clk_fs at
@@ -286,10 +286,10 @@ operation at the new period, limits and mode changes, and the budgets.
        ``period_ns`` and ``target_ns`` are its grade's (``design.json`` and
        ``design_1229.json``).
      - bench, power and IR drop in the sign-off of both configurations in
-       the release run (run G16: both passed power and IR drop at their own
-       rate; the bench passed at 1105.92 MHz and at 1228.8 MHz failed only
-       the locked limits run); the bench of both configurations in
-       CI
+       the release run (run G17: both passed power and IR drop at their own
+       rate, and the bench at both grades; in run G16 the bench had failed
+       only the limits run at 1228.8 MHz, see SG-R7); the bench of both
+       configurations in CI
    * - SG-R3
      - The floorplan script derived the outline from the netlist at 53% and
        1.6:1. The die is 22,549.2 um2 (run G12) against the 22,550 um2
@@ -300,7 +300,7 @@ operation at the new period, limits and mode changes, and the budgets.
        Utilization at floorplan is measured against 53% within the
        floorplan check's one point, about 219 um2 of room.
      - the floorplan check in CI; the die area goal in the sign-off of both
-       configurations in the release run (run G16: 22,549.2 um2, 53.02% at
+       configurations in the release run (run G17: 22,549.2 um2, 53.02% at
        floorplan)
    * - SG-R4
      - The integration notes leave the chip 1.37% of static drop, 2.5% less
@@ -312,7 +312,7 @@ operation at the new period, limits and mode changes, and the budgets.
        the 1228.8 MHz grade, for both grades, since they share one layout.
      - IR drop of the 1228.8 MHz configuration in the release run, and
        Outflow-DEC Integration Notes, section Power grid, written from it
-       (run G16: 1.25% at 1228.8 MHz, so 1.25% left to the chip)
+       (run G17: 1.25% at 1228.8 MHz, so 1.25% left to the chip)
    * - SG-R5
      - The lock still held the RTL, the constraints, the design description,
        release 1.2's bench and release 1.3's limits, so taking the flags
@@ -347,9 +347,10 @@ operation at the new period, limits and mode changes, and the budgets.
        place where the bench stops judging steps was measured at both
        grades, and none leaves less than 59 ns (7.3 clk_reg cycles) to the
        next step.
-     - the limits run of the main bench in both configurations; the own
-       check ``limits_late_step``, in which the run fails at both grades on
-       a first step one settled dump late
+     - the limits run of the main bench in both configurations (run L1, and
+       the release run G17, where it passed at both grades); the own check
+       ``limits_late_step``, in which the run fails at both grades on a
+       first step one settled dump late (runs L1 and G17)
    * - SG-R8
      - Found by a trial of the main bench's new ``fs_reset`` run. The
        interface performed again after R an access whose request was still
@@ -376,6 +377,8 @@ at 7.5% of the clk_fs period, the SLVT share, the macro power scaled by the
 rate, and Liberty views that carry no period.
 
 The first timing at the new period is run S1, the first build run H1,
-and the release run G16, whose 1105.92 MHz configuration passed and whose
-1228.8 MHz configuration met every check but the locked bench's limits
-run (see the README, Status).
+and the first release run G16, whose 1105.92 MHz configuration passed and
+whose 1228.8 MHz configuration met every check but the main bench's limits
+run (SG-R7). The release run G17, with the mended bench, ended in SIGNOFF
+PASS at both grades with every figure equal to G16's (see the README,
+Status).

@@ -274,7 +274,7 @@ counted from the ``clk_fs`` port through the divider. The measured latency of
 each clock at SS and FF, of ``dfe_clk`` at its port against the clk_d4
 registers that launch the DFE data, and the skew at each crossing are given
 in Outflow-DEC Clock Table, which ``make clock_table`` writes for the run it
-names, here the release run of 2.0 (run G16). Latency and skew do not
+names, here the release run of 2.0 (run G17). Latency and skew do not
 depend on the period, so they serve both grades. The rows against the
 bounds of one clk_d4 period are judged at 1228.8 MHz (3,255.2 ps), the
 tighter of the two grades.
@@ -551,7 +551,7 @@ more current, so the chip's share at both grades is 2.5% less the measured
 drop of the 1228.8 MHz grade. A chip that runs the block at 1105.92 MHz
 keeps the same share.
 
-The release run of 2.0 (run G16) measured 1.25% (7.88 mV) at 1228.8 MHz
+The release run of 2.0 (run G17) measured 1.25% (7.88 mV) at 1228.8 MHz
 and 1.13% (7.13 mV) at 1105.92 MHz, so the chip's share at both grades is
 2.5% less 1.25%, or 1.25% (7.87 mV). Release 1.3's share of 1.37% does not
 apply to release 2.0.
@@ -575,7 +575,7 @@ the run named. The scan stitch writes them to
 ``build/outflow_dec/scan_chains.tsv`` and
 ``build/outflow_dec/scan_order.txt``.
 
-The table gives the lengths of release 2.0 in its release run (run G16),
+The table gives the lengths of release 2.0 in its release run (run G17),
 5,846 flops in all. The flops of the tracking limit flags are stitched with
 all the others. In release 1.2 chains 11 to 14 held 424 flops each and
 chain 15 held 93, and in release 1.3 the ECO added its 8 flops to chain 14
@@ -919,10 +919,11 @@ The measured outcome of each is in `Measured figures`_.
 Measured figures
 ================
 
-Release 2.0's figures come from its release run, run G16, a ``make
-signoff`` from an empty build folder on commit ec749f0, recorded in Run
-G16: release run of release 2.0. At SS with 5% OCV unless a row says
-otherwise:
+Release 2.0's figures come from its release run, run G17, a ``make
+signoff`` from an empty build folder on commit 0f9b1f3, recorded in Run
+G17: release run of release 2.0 at both grades. Every figure equals that of
+run G16 on commit ec749f0, whose RTL, constraints and flow are the same. At
+SS with 5% OCV unless a row says otherwise:
 
 .. list-table::
    :header-rows: 1
@@ -934,50 +935,50 @@ otherwise:
      - Run
    * - sign-off verdict
      - SIGNOFF PASS, and its release run passed
-     - SIGNOFF OPEN, the locked bench's limits run open
-     - G16, R3, R4
+     - SIGNOFF PASS, and its release run passed
+     - G17, R5, R6
    * - setup, func, SS / TT / FF
      - +111.4 / +288.7 / +341.9 ps
      - +21.0 / +198.3 / +251.5 ps
-     - G16 sign-off
+     - G17 sign-off
    * - hold, func, SS / TT / FF
      - +22.4 / +14.9 / +10.0 ps
      - the same
-     - G16 sign-off
+     - G17 sign-off
    * - hold, shift, SS / TT / FF
      - +19.8 / +14.9 / +1.8 ps
      - the same
-     - G16 sign-off
+     - G17 sign-off
    * - power, bench workload
      - 48.5 mW, 36.0 mW of it the macros' stated power (estimate)
      - 53.4 mW, 39.9 mW of it the macros (estimate)
-     - G16 sign-off
+     - G17 sign-off
    * - static IR drop, worst rail
      - 1.13% (7.13 mV)
      - 1.25% (7.88 mV)
-     - G16 sign-off
+     - G17 sign-off
    * - share of the drop left to the chip
      - 1.25% (7.87 mV), from the faster grade
      - 1.25% (7.87 mV)
-     - G16
+     - G17
    * - insertion delay and skew
      - every target met; clk_fs skew 61.9 ps, clk_fs/clk_d4 crossing
        64.0 ps at SS (Outflow-DEC Clock Table)
      - the same
-     - G16 clock table
+     - G17 clock table
    * - instances, utilization
      - 54,723 placed cells, 56.26%, SLVT 1.45% of cells
      - the same
-     - G16
+     - G17
    * - DRC, LVS, routing
      - clean
      - the same
-     - G16 sign-off
+     - G17 sign-off
    * - Liberty against the block
      - 18,624 figures per corner at SS and FF, none over 5 ps, optimistic
        or missing
      - the same views
-     - G16
+     - G17
 
 The figures below are those of earlier releases, with clk_fs at 1105.92
 MHz, and are kept for comparison.

@@ -42,3 +42,7 @@ H1,0da22c8,"first 2.0 build at 813.802 ps, both configurations in full",24,55415
 G16,ec749f0,"release run of 2.0: make signoff from an empty build folder, both configurations",24,54723,56.26,187.218 x 116.910,21.0,0,10.0,3189.6,1.8,0,"routing, deck and LVS clean","1105.92 MHz: SIGNOFF PASS, 27 passed (setup +111.4 ps); 1228.8 MHz: SIGNOFF OPEN, 23 passed, open bench, coverage, mutants, gatesim (the locked bench's limits run); own checks, clock table and Liberty comparison met; IR 1.25% at 1228.8 MHz; 143 min"
 R3,ec749f0,"signoff --release of outflow_dec (1105.92 MHz) on G16",24,54723,56.26,187.218 x 116.910,111.4,0,10.0,3551.2,1.8,0,"routing, deck and LVS clean","SIGNOFF PASS, 28 passed with record; release 2.0 at 1105.92 MHz"
 R4,ec749f0,"signoff --release of outflow_dec_1229 (1228.8 MHz) on G16",24,54723,56.26,187.218 x 116.910,21.0,0,10.0,3189.6,1.8,0,"routing, deck and LVS clean","SIGNOFF FAIL, 24 passed; bench, coverage, mutants and gatesim fail on the locked bench's limits run"
+L1,cf56bbd to 6a18ca4,"function checks of both grades with the mended main bench: bash .ci/run in clean clones, and the planted fault of limits_late_step",24,,,,,,,,,,,"limits run passes at both grades, 24 first steps judged 320 to 348 clk_fs edges after their codes load; the planted late step fails it at both grades; mutants by the main bench alone 29 of 30 and 18 of 20; 13 caught by clocks, 91 by fs_reset (1105.92 MHz) and reg_reset (1228.8 MHz); CI 13 min at 6a18ca4"
+G17,0f9b1f3,"release run of 2.0: make signoff from an empty build folder, both configurations",24,54723,56.26,187.218 x 116.910,21.0,0,10.0,3189.6,1.8,0,"routing, deck and LVS clean","1105.92 MHz: SIGNOFF PASS, 27 passed (setup +111.4 ps); 1228.8 MHz: SIGNOFF PASS, 27 passed; own checks with limits_late_step, clock table and Liberty comparison met; every figure equal to G16's; 170 min"
+R5,0f9b1f3,signoff --release of outflow_dec (1105.92 MHz) on G17,24,54723,56.26,187.218 x 116.910,111.4,0,10.0,3551.2,1.8,0,"routing, deck and LVS clean","SIGNOFF PASS, 28 passed with record; release 2.0 at 1105.92 MHz"
+R6,0f9b1f3,signoff --release of outflow_dec_1229 (1228.8 MHz) on G17,24,54723,56.26,187.218 x 116.910,21.0,0,10.0,3189.6,1.8,0,"routing, deck and LVS clean","SIGNOFF PASS, 28 passed with record; release 2.0 at 1228.8 MHz"

@@ -15,10 +15,8 @@ Release 2.0 carries the tracking limit flags of release 1.3 in its sources
 and is built as one database for two grades: clk_fs at 1105.92 MHz, the
 specification's grade, and at 1228.8 MHz. The flow implements at 1228.8 MHz,
 and `signoff/outflow_dec.toml` and `signoff/outflow_dec_1229.toml` sign the
-same database off at each grade. Release 2.0 is signed off at
-1105.92 MHz (run G16 of commit ec749f0, release run R3). At 1228.8 MHz it
-meets every check but the locked bench's limits run, so it is not signed
-off at that grade (see Status).
+same database off at each grade. Release 2.0 is signed off at both grades
+(run G17 of commit 0f9b1f3, release runs R5 and R6).
 
 ## Releases
 
@@ -31,40 +29,39 @@ commit and running its command.
 | 1.1 | scan, clock and repair fixes of the flow | 4be274a | `make signoff` | G12 (resumed from G11's stages) |
 | 1.2 | Liberty views of the block | 4fe7709 | `make signoff`, then `signoff run signoff/outflow_dec.toml --release` | G13 (figures equal to G12's), R1 |
 | 1.3 | tracking limit flags, as a functional ECO on release 1.2's routed database | 2e9960d | `make signoff`, then `signoff run signoff/outflow_dec_eco.toml --release` | G15, R2 |
-| 2.0 | the flags in the sources, one database for 1105.92 and 1228.8 MHz; signed off at 1105.92 MHz only | ec749f0 | `make signoff`, then `signoff run signoff/outflow_dec.toml --release` | G16, R3 (R4 at 1228.8 MHz failed) |
+| 2.0 | the flags in the sources, one database signed off at 1105.92 and 1228.8 MHz | 0f9b1f3 | `make signoff`, then `signoff run signoff/outflow_dec.toml --release` and `signoff run signoff/outflow_dec_1229.toml --release` | G17, R5, R6 (G16 and R3 at ec749f0 signed off 1105.92 MHz only) |
 
-![Routed block of release 2.0, run G16: lag arrays red, capture orange, post-filters yellow, decimators green and blue, banks magenta beside the grey macros, retune teal, clock buffers black](runs/g16_final.png)
+![Routed block of release 2.0, run G17: lag arrays red, capture orange, post-filters yellow, decimators green and blue, banks magenta beside the grey macros, retune teal, clock buffers black](runs/g17_final.png)
 
 ## Targets and results
 
 ### Release 2.0
 
-Figures are from run G16, one `taskset -c 0-7 make signoff
-SIGNOFF_ARGS=--record CLOCK_TABLE_RUN=G16 BACKEND_CPUS=0-7` from an empty
-build folder in a clean clone of commit ec749f0, at SS with 5% OCV unless
-a row says otherwise, one database judged by both configurations. The
-1105.92 MHz configuration ended in SIGNOFF PASS (27 checks passed) and its
-release run R3 passed. The 1228.8 MHz configuration ended in SIGNOFF OPEN
-(23 passed, bench, coverage, mutants and gate-level simulation open on the
-locked bench's limits run), and its release run R4 failed on those four.
+Figures are from run G17, one `taskset -c 0-7 make signoff
+SIGNOFF_ARGS=--record CLOCK_TABLE_RUN=G17 BACKEND_CPUS=0-7` from an empty
+build folder in a clean clone of commit 0f9b1f3, at SS with 5% OCV unless
+a row says otherwise, one database judged by both configurations. Both
+configurations ended in SIGNOFF PASS (27 checks passed each), and their
+release runs R5 and R6 passed (28 each). Every figure equals run G16's,
+on commit ec749f0, whose RTL, constraints and flow are the same.
 
 | Target | Specification | 1105.92 MHz | 1228.8 MHz | Run |
 |---|---|---|---|---|
-| setup, func, SS, TT and FF | met at each clock's period | +111.4, +288.7, +341.9 ps | +21.0, +198.3, +251.5 ps | G16 sign-off |
-| hold, func, SS, TT and FF | met | +22.4, +14.9, +10.0 ps | the same | G16 sign-off |
-| hold, shift, SS, TT and FF | met | +19.8, +14.9, +1.8 ps | the same | G16 sign-off |
-| setup, shift (10 ns) | met | +3551.2 ps | +3189.6 ps | G16 sign-off |
-| insertion delay | clk_fs 350 ps, divided 420 ps | clk_fs 328.9, clk_d2 294.0, clk_d4 365.9 ps at the latest register, SS | the same | G16 clock table |
-| skew in each domain, at crossings | 80 ps | clk_fs 61.9, clk_d4 57.1, clk_reg 47.8 ps; clk_fs/clk_d4 64.0, clk_d2/clk_d4 50.8 ps at SS | the same | G16 clock table |
-| static IR drop | 2.5% per rail | 1.13% (7.13 mV) | 1.25% (7.88 mV) | G16 sign-off |
-| power (bench workload) | none | 48.5 mW, 36.0 mW of it the macros' stated power | 53.4 mW, 39.9 mW of it the macros | G16 sign-off |
-| utilization (cells, taps, macros over core) | 53% at floorplan | 53.02% at floorplan, 56.26% after routing | the same database | G16 |
-| outline | die area at most 22,550 um2 | core 187.218 x 116.910 um, die 22,549.2 um2 | the same database | G16 sign-off |
-| instances, SLVT share | about 50,000; 25% at most | 54,723 placed cells (49,590 synthesized), SLVT 1.45% | the same database | G16 |
-| DRC, LVS, routing | clean | clean | clean | G16 sign-off |
-| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; 99.3% of lines, 99.0% of branches; 29 of 30 and 18 of 20 with every bench, 28 and 17 with the main bench alone | the limits run fails (open) | G16 sign-off, M2 |
-| scan | 16 chains, each on one tree | 16 chains, 5,846 flops | the same database | G16 scan shift |
-| Liberty views against the block | within 5 ps, none optimistic | 18,624 figures per corner at SS and FF, none over, optimistic or missing | the same views | G16 |
+| setup, func, SS, TT and FF | met at each clock's period | +111.4, +288.7, +341.9 ps | +21.0, +198.3, +251.5 ps | G17 sign-off |
+| hold, func, SS, TT and FF | met | +22.4, +14.9, +10.0 ps | the same | G17 sign-off |
+| hold, shift, SS, TT and FF | met | +19.8, +14.9, +1.8 ps | the same | G17 sign-off |
+| setup, shift (10 ns) | met | +3551.2 ps | +3189.6 ps | G17 sign-off |
+| insertion delay | clk_fs 350 ps, divided 420 ps | clk_fs 328.9, clk_d2 294.0, clk_d4 365.9 ps at the latest register, SS | the same | G17 clock table |
+| skew in each domain, at crossings | 80 ps | clk_fs 61.9, clk_d4 57.1, clk_reg 47.8 ps; clk_fs/clk_d4 64.0, clk_d2/clk_d4 50.8 ps at SS | the same | G17 clock table |
+| static IR drop | 2.5% per rail | 1.13% (7.13 mV) | 1.25% (7.88 mV) | G17 sign-off |
+| power (bench workload) | none | 48.5 mW, 36.0 mW of it the macros' stated power | 53.4 mW, 39.9 mW of it the macros | G17 sign-off |
+| utilization (cells, taps, macros over core) | 53% at floorplan | 53.02% at floorplan, 56.26% after routing | the same database | G17 |
+| outline | die area at most 22,550 um2 | core 187.218 x 116.910 um, die 22,549.2 um2 | the same database | G17 sign-off |
+| instances, SLVT share | about 50,000; 25% at most | 54,723 placed cells (49,590 synthesized), SLVT 1.45% | the same database | G17 |
+| DRC, LVS, routing | clean | clean | clean | G17 sign-off |
+| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; 99.3% of lines, 99.0% of branches (98.7% with the main bench alone); 29 of 30 and 18 of 20 with the main bench alone | the same | G17 sign-off |
+| scan | 16 chains, each on one tree | 16 chains, 5,846 flops | the same database | G17 scan shift |
+| Liberty views against the block | within 5 ps, none optimistic | 18,624 figures per corner at SS and FF, none over, optimistic or missing | the same views | G17 |
 
 ### Releases 1.2 and 1.3
 
@@ -122,32 +119,35 @@ and its release run (R2) passed too.
 
 ## Status
 
-Release 2.0 is signed off at 1105.92 MHz: run G16 (commit ec749f0) ended
-in SIGNOFF PASS for `signoff/outflow_dec.toml`, the own checks, clock table
-and Liberty comparison passed beside their bad inputs, and the release run
-R3 passed. At 1228.8 MHz the same database met setup at SS with 21.0 ps,
-hold in both modes at every corner, IR drop and power at that rate and
-every other check, but the configuration ended in SIGNOFF OPEN and its
-release run R4 failed, for the reason below, so release 2.0 is not signed
-off at 1228.8 MHz. Run S1 had first timed release 1.2's database at the
-new period (-11.8 ps over 8 endpoints in the post-filters and one lag
+Release 2.0 is signed off at both grades: run G17 (commit 0f9b1f3), one
+`make signoff` from an empty build folder, ended in SIGNOFF PASS for
+`signoff/outflow_dec.toml` and `signoff/outflow_dec_1229.toml`, the own
+checks, clock table and Liberty comparison passed beside their bad inputs,
+and the release runs R5 and R6 passed. At 1228.8 MHz the database meets
+setup at SS with 21.0 ps. Run S1 had first timed release 1.2's database at
+the new period (-11.8 ps over 8 endpoints in the post-filters and one lag
 group), and the first build, run H1, met setup at 1228.8 MHz with
 25.2 ps, so no SLVT, useful skew or RTL change was needed for the grade.
 
-The 1228.8 MHz configuration cannot end in SIGNOFF PASS while the locked
-bench stays as it is. Its limits run turns its own check of tracking steps
-off across a load and turns it on again only after three register
-accesses, and at 1228.8 MHz the first step of the new state, which the
-tracking interval of settled dumps places 75 to 82 clk_d4 edges after the
-load ends (Outflow-DEC Specification, section Tracking), comes 3.6 to
-9.0 ns before that. The
-register accesses take clk_reg time, which does not scale with the grade,
-so the same run passes at 1105.92 MHz by less than one clk_reg cycle.
-The bench is locked, so the run, and the coverage, mutants and gate-level
-runs that need it, are listed as open in `tb/pending`, the project's list
-of open items under the lock's one row `*`.
+Run G16 (commit ec749f0) built the same database, with every figure equal,
+and signed it off at 1105.92 MHz only (release run R3): at 1228.8 MHz the
+main bench's limits run failed. It stopped judging tracking steps across
+each load and judged them again only after three register accesses, which
+take clk_reg time, while the loaded state's first step comes a fixed count
+of settled dumps after the load, in clk_d4 time (Outflow-DEC Specification,
+section Tracking), so at 1228.8 MHz the step came first. Run L1 mended the
+run: it judges steps from the edge after the loaded codes reach the pins
+and holds each first step to its time from the load, its codes and its
+held-back flag, at both grades; every other place where the bench stops
+judging steps leaves at least 59 ns before the next step the RTL can make.
+The own check `limits_late_step` fails the mended run on a first step one
+settled dump late. The main bench also gained the runs `clocks`,
+`reg_reset` and `fs_reset`, which catch the two mutants that only the
+bypass and register-port benches caught before, so a release, which counts
+the main bench alone, catches 29 of 30 and 18 of 20. The RTL did not
+change. `tb/pending` holds only the lock's row `*`.
 
-The locked bench's resets run also failed at 1228.8 MHz on the RTL of
+The main bench's resets run also failed at 1228.8 MHz on the RTL of
 release 1.3: a one-edge `rst_reg_n` pulse that interrupted a read let the
 read's acknowledge reach the requester's next request. The register port
 now closes a request that is withdrawn before its acknowledge without
@@ -204,7 +204,7 @@ Open:
   edge; a firmware write or a tracking disable in the step cycle cannot be
   told from one made earlier at the ports, so those drop cases are
   checked as a sweep in which both outcomes occur;
-- shift-mode hold at FF is +1.8 ps (run G16) on `u_reg_port.request_wdata[16]`
+- shift-mode hold at FF is +1.8 ps (runs G16 and G17) on `u_reg_port.request_wdata[16]`
   to `field_wdata[16]`, a path between the clk_reg and clk_d4 trees that
   the shift session gave 16 ps of hold uncertainty; the last route of the
   block took the rest, so it is met but under the repair's 8 ps margin;
@@ -256,7 +256,8 @@ and on a copy with a macro turned by 90 degrees (which must fail),
 `signoff run --early` of each grade on the stitched placement, and the
 project's own checks on the placement. It took about 13 minutes on seven
 processors for commit 6a18ca4 in a clean clone with an empty home folder,
-and OpenROAD runs four threads there.
+and 24 minutes for commit 0f9b1f3 while run G17 used the other eight;
+OpenROAD runs four threads there.
 A check's bad input prints the misses that it finds and then a line saying
 that it was rejected, as it must be. The signoff runs end in
 SIGNOFF PARTIAL, because they run only some checks, and the lock check
@@ -282,8 +283,10 @@ release 2.0 to the Status section below).
 From an empty build folder, on a machine of 15 processors (AMD EPYC,
 2.45 GHz) and 47 GB, `make signoff` took about 145 minutes on eight
 processors in run G11, the Liberty views (about 25 minutes) and
-sign-off's run (about 11 minutes) included, and 143 minutes in run G16,
-with a sign-off run of each grade; detailed route and the
+sign-off's run (about 11 minutes) included, 143 minutes in run G16,
+with a sign-off run of each grade, and 170 minutes in run G17, whose main
+bench has twelve runs and which shared the machine with a CI run for its
+first 24 minutes; detailed route and the
 repair's second detailed route took about 35 and 40 minutes. Detailed route peaks
 at about 20 GB of memory, and the build folder ends at about 2.5 GB
 (`build/signoff` adds its own reports). The backend stages and the clock
