@@ -144,7 +144,10 @@ The own check `limits_late_step` fails the mended run on a first step one
 settled dump late. The main bench also gained the runs `clocks`,
 `reg_reset` and `fs_reset`, which catch the two mutants that only the
 bypass and register-port benches caught before, so a release, which counts
-the main bench alone, catches 29 of 30 and 18 of 20. The RTL did not
+the main bench alone, catches 29 of 30 and 18 of 20. With the `registers`
+and `saturation` runs they judge the register-port bench's former gaps:
+writes of the sums, `rst_fs_n` during register traffic and requests
+raised while a reset is low (run L1). None failed on the RTL, which did not
 change. `tb/pending` holds only the lock's row `*`.
 
 The main bench's resets run also failed at 1228.8 MHz on the RTL of
