@@ -365,7 +365,7 @@ operation at the new period, limits and mode changes, and the budgets.
      - The interface judges the request at the clk_reg edge at which
        ``reg_ack`` falls, against the clk_d4 edge before R, and allows the
        acknowledge of an access performed before the 12th edge up to 3
-       clk_reg cycles later. The RTL does not change.
+       clk_reg cycles after the 12th edge. The RTL does not change.
      - the writes around the fall of ``rst_fs_n`` in the ``fs_reset`` run
        of the main bench, in both configurations
 

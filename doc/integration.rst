@@ -261,7 +261,8 @@ Routing ``dfe_clk`` and the data to the DFE with matched delay meets both.
 
 At the start of each sample reset the divided clocks are held low for four
 clk_fs cycles. A high phase of ``dfe_clk`` can be cut short there, but no two
-rising edges come closer than four clk_fs cycles, and the clock keeps
+rising edges come closer than four clk_fs cycles, apart from the first two
+after power-up, which can be three apart, and the clock keeps
 running for the rest of the reset. In shift mode ``dfe_clk`` carries the
 shift clock, so the DFE and the gain controller must ignore the block while
 ``test_mode`` is 1.
@@ -567,6 +568,12 @@ the ``clk_fs`` port, which carries the 10 ns shift clock, and ``clk_reg`` is
 unused. ``scan_en`` is also the test enable of the clock gates. The shift
 mode constrains the scan ports and the other clocked ports at 4.0 ns in
 and out (see `Port budgets`_).
+
+The shift constraints hold ``scan_en`` at 1. The kit's ICGx1 Liberty puts
+the condition (ENA) + (!ENA * SE) on its clock arc, so with ``scan_en`` held
+at 1 a timer passes no clock through a clock gate. A chip-level shift timing
+run must therefore leave ``scan_en`` free or drop that condition, as this
+block's sign-off does.
 
 The scan flops have only an inverted output, so a chain inverts its data
 once per flop. The flow stitches every flop after global placement, so the

@@ -256,12 +256,14 @@ in parallel.
      - Event
    * - L
      - STATUS shows the new state in force, ``busy`` rises and
-       ``state_valid`` falls. Tracking totals of the stream clear.
+       ``state_valid`` falls. Tracking totals of the stream clear, and no
+       dump whose compare cycle ends after L is counted.
    * - L + 2
      - The loop codes of the new state appear at the pins.
    * - L + 6, then 2 clk_fs edges
      - The post-filter takes all 8 taps of the new state on one clk_fs
-       edge.
+       edge. Samples captured from 2 clk_fs edges before that edge on are
+       filtered with the new taps.
    * - L + 7
      - ``busy`` falls, and ``state_valid`` and ``loaded`` rise.
 
@@ -269,7 +271,10 @@ After a change at the ``tune_state`` pins, L is the second clk_d4 edge, so
 the loop codes change on the fourth. A tracking write-back in progress
 delays L by one edge. Until a restarted load updates them, the loop codes
 and taps stay as last loaded, which can be the codes of the interrupted
-state. The taps are always a complete set of one state. A dump is added to the sums only if the load of its state ended at
+state. A restart at L + 2, L + 6 or L + 7 of the interrupted load cancels
+that edge's code update, tap request, or end of the load with its rise of
+``state_valid`` and ``loaded``. The taps are always a complete set of one
+state. A dump is added to the sums only if the load of its state ended at
 least 12 clk_d4 edges before the dump edge and no load is running.
 
 While ``retune_enable`` is 0, no load starts, and a load that has started
@@ -287,14 +292,16 @@ The register port is a four-phase handshake on clk_reg:
    ``reg_wdata``, and holds all four until ``reg_ack`` rises.
 2. ``reg_ack`` rises, with ``reg_rdata`` valid for a read and 0 for a write.
 3. The requester lowers ``reg_req``.
-4. ``reg_ack`` falls at the clk_reg edge after ``reg_req`` is seen low.
+4. ``reg_ack`` falls at the first clk_reg edge at which ``reg_req`` is low.
    ``reg_rdata`` holds until the next acknowledge.
 
 A new request may be raised once ``reg_ack`` is low. The block takes it when
 its clk_d4 side is idle again, so ``reg_req`` may wait high for some cycles.
 The latency of an access is not fixed. It depends on the phase of clk_reg
 against clk_d4 and on the resource. A bank access waits for d4_phase 5 to 7,
-and a coefficient RAM access waits while retune uses the RAM of its stream.
+and a coefficient RAM access waits while retune uses the RAM of its stream,
+so while ``tune_state`` changes every 6 clk_d4 cycles or less, a coefficient
+access and every register access behind it wait until the changes stop.
 Every access is acknowledged, including one to an unused address.
 
 
@@ -398,13 +405,14 @@ does not change them.
      -
      - read 0, writes ignored
 
-``sat_i`` and ``sat_q`` are set by a dump that finds a word of the stream
-with a count of 65,535. A set and a write-1 clear in the same clk_d4 cycle
-leave the bit set. ``busy`` is high while a load of the stream runs, and
-``state_valid`` is high once a load has ended and until the next load or
-sample reset starts. The state in force reads 0 after reset, while it is
-still invalid. The use of the tracking fields is defined in Outflow-DEC
-Specification, section Tracking.
+``sat_i`` and ``sat_q`` are set by a dump that finds a word of a lag below
+LAGS of the stream with a count of 65,535. The bit sets one clk_d4 edge
+after the dump's write edge of that word's slot. A set and a write-1 clear
+in the same clk_d4 cycle leave the bit set. ``busy`` is high while a load of
+the stream runs, and ``state_valid`` is high once a load has ended and until
+the next load or sample reset starts. The state in force reads 0 after
+reset, while it is still invalid. The use of the tracking fields is defined
+in Outflow-DEC Specification, section Tracking.
 
 Release 1.3 adds four tracking limit flags to STATUS. Each one tells
 firmware that tracking has tried to step a loop code beyond the end of its
@@ -487,9 +495,9 @@ k mod 8, word 4s + k div 8, so its low half is at
    0x800 + 0x400 stream + 0x80 (k mod 8) + 2 (4s + k div 8)
 
 A word holds the count of dumps added in bits 63:48 (unsigned) and the sum
-of their snapshots in bits 47:0 (signed). Its contents are not initialized
-and survive both resets. A word whose lag (8 slot + bank) is LAGS or more
-is never updated by dumps.
+of their snapshots in bits 47:0 (signed). Dumps add to the sum modulo 2^48.
+Its contents are not initialized and survive both resets. A word whose lag
+(8 slot + bank) is LAGS or more is never updated by dumps.
 
 Each stream has a 32-bit capture register and a 32-bit staging register,
 both 0 after a sample reset:
@@ -557,8 +565,9 @@ misses the first edge.
      - no effect
    * - ``mod_d4_phase``, ``dfe_clk``
      - The divided clocks are held low from the 4th edge for 4 clk_fs
-       cycles and rise again at the 8th, and ``mod_d4_phase`` is low over
-       the hold. Otherwise both keep running.
+       cycles and rise again at the 8th, and ``mod_d4_phase`` is low in
+       the first three cycles of the hold and high in the last, which ends
+       on the rise at the 8th edge. Otherwise both keep running.
      - no effect
    * - ``mod_*_loop``
      - 0x80 in every code by the 12th edge after the fall and until the
@@ -574,17 +583,21 @@ misses the first edge.
    * - ``reg_ack``, ``reg_rdata``
      - No access is performed between the 12th edge after the fall and R.
        An access performed before the 12th edge can still raise ``reg_ack``
-       up to 3 clk_reg cycles later, through the acknowledge synchronizer,
-       and no other is acknowledged before R.
-     - ``reg_ack`` low and ``reg_rdata`` 0. No request is taken until the
-       8th clk_reg edge after the rise.
+       up to 3 clk_reg cycles after the 12th edge, through the acknowledge
+       synchronizer, and no other is acknowledged before R.
+     - ``reg_ack`` low and ``reg_rdata`` 0 from the 3rd clk_reg edge after
+       the fall. No request is taken until the 8th clk_reg edge after the
+       rise.
 
 R is the first clk_d4 rising edge from the 4th clk_fs edge after
 ``rst_fs_n`` rises on, and no earlier than the 40th clk_fs edge after it
 fell, which is 32 cycles after the divided clocks rise at the end of the
-hold. A reset must be held low for at least two cycles of its clock to be
-seen. Between the fall of ``rst_fs_n`` and the 12th edge the outputs can
-still carry results of the samples captured before the reset.
+hold. When ``rst_fs_n`` falls again before R, no new hold starts and the 40
+edges count from the first fall. A fall 3 clk_fs edges before R does not
+stop the release at R, and its reset then comes one edge later than the
+table gives. A reset must be held low for at least two cycles of its clock
+to be seen. Between the fall of ``rst_fs_n`` and the 12th edge the outputs
+can still carry results of the samples captured before the reset.
 
 After ``rst_reg_n`` the block takes a request that is already high at the
 8th clk_reg edge after the rise, or later once an access in flight at the
@@ -635,7 +648,9 @@ Requests that meet
        state has settled.
    * - RELOAD write during a load
      - The reload stays pending and starts another load when the running one
-       ends, unless a state change restarts the load first.
+       ends, unless a state change restarts the load first. A RELOAD written
+       while a load starts is consumed by it or starts another load after
+       it, which is free.
    * - ``retune_enable`` cleared during a load
      - The load runs to its end, and no new load starts.
    * - Register access against ``rst_fs_n``
@@ -652,7 +667,9 @@ Requests that meet
        ``reg_ack`` falls before that edge is undone by the reset.
    * - Register access against ``rst_reg_n``
      - A request that the clk_d4 side has taken is performed once and not
-       acknowledged. One that it has not seen is not performed.
+       acknowledged. One that it has not seen is not performed. At the
+       ports, a request not acknowledged when ``rst_reg_n`` takes effect is
+       performed once or not at all, which is free.
    * - STATUS write-1 clear against a saturation in the same cycle
      - The sticky bit stays set.
    * - STATUS write-1 clear of a limit flag against a held-back step whose
@@ -663,8 +680,8 @@ Requests that meet
        the access. If that edge is the one at which the flag sets, the read
        returns the flag clear, and the next read returns it set.
    * - ``rst_fs_n`` against a held-back step
-     - The flags read 0 after the reset. A step in flight is lost with
-       the stream's tracking state, so no flag sets after the reset from a
-       step taken before it.
+     - The flags read 0 after the reset. No flag sets after the reset from
+       a step taken before it, although a write-back due at the reset edge
+       is still written to word 0.
    * - ``rst_reg_n`` against a held-back step
      - The flag sets as without the reset, and keeps its value through it.

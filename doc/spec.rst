@@ -434,8 +434,10 @@ Tracking
 For each stream, firmware chooses a lag, two thresholds (low and high, 20-bit
 signed) and a polarity for the ELD code (loop-code bits 7:0) and another set
 for the resonator code (bits 15:8). The tracking interval is N settled dumps
-(8-bit, 0 means 256), common to both codes of the stream. Tracking counts
-dumps only while the stream's ``track_enable`` bit is 1.
+(8-bit, 0 means 256), common to both codes of the stream. A write of N
+takes effect at once, and an interval whose count has reached the new N ends
+at the next settled dump. Tracking counts dumps only while the stream's
+``track_enable`` bit is 1.
 
 Over an interval, the snapshot of the chosen lag is added to a 20-bit signed
 total on every settled dump, saturating at the 20-bit range. At the end of
@@ -449,14 +451,17 @@ Clearing ``track_enable`` clears the totals and the dump count of the
 stream, so an interval starts afresh when tracking is enabled again. A lag
 of LAGS or more adds 0 to its total.
 
-The totals are compared in the clk_d4 cycle with d4_phase 5 after the dump
-edge that ends the interval. Retune applies a step at the edge that ends
-d4_phase 6, while tracking is enabled, the state in force is valid, no load
-of the stream is running or starting, the stream is not stale and firmware
-is not writing word 0 or 1 of the state in force in that cycle. It then
-writes the new loop-code bits 31:0 back to word 0 of the state in force in
-the next cycle, so the step survives a later load of that state. A step
-that does not meet these conditions is dropped.
+The snapshot of lag k is added at the clk_d4 edge that ends d4_phase
+k div 8 + 1 after the dump edge, with the lag in force in that cycle, if
+``track_enable`` has been 1 since the dump edge. The totals are compared in
+the clk_d4 cycle with d4_phase 5 after the dump edge that ends the interval.
+Retune applies a step at the edge that ends d4_phase 6, while tracking is
+enabled, the state in force is valid, no load of the stream is running or
+starting, the stream is not stale and firmware is not writing word 0 or 1 of
+the state in force in that cycle. It then writes the new loop-code bits 31:0
+back to word 0 of the state in force in the next cycle, so the step survives
+a later load of that state. A step that does not meet these conditions is
+dropped.
 
 The stale bit is set when firmware writes word 0 or 1 of the state in force
 of a stream, and cleared when a load of the stream starts. While it is set,
@@ -496,11 +501,13 @@ divider, clk_d2, clk_d4 and dfe_clk otherwise keep running through the
 reset, so the DFE and the gain controller see edges throughout.
 
 At power-up the sequencer, the divider and the synchronizer can start in any
-state. A clear that starts with its count at 3 or above ends after that
-cycle, so that from any start the hold begins within 6 clk_fs edges of the
-synchronized ``rst_fs_n`` low. With ``rst_fs_n`` held low from power-up for
-at least 40 clk_fs cycles, the first R then obeys the same bounds as every
-later one, with power-up taken as the fall.
+state. From any start the sequencer asserts the resets within 6 clk_fs
+edges of the synchronized ``rst_fs_n`` low, but a start inside a reset
+sequence shortens the 4-cycle low hold of this first reset or skips it, and
+the first two rising edges of clk_d4 can be 3 clk_fs cycles apart. With
+``rst_fs_n`` held low from power-up for at least 40 clk_fs cycles, the first
+R then obeys the same bounds as every later one, with power-up taken as the
+fall.
 
 A sample reset alone does the following:
 
@@ -512,7 +519,9 @@ A sample reset alone does the following:
 - The state in force of each stream becomes invalid, and the loaded, stale,
   pending reload and settled count are cleared.
 - The control and status registers return to their reset values.
-- The coefficient RAMs and the banks keep their contents.
+- The coefficient RAMs and the banks keep their contents. A dump under way
+  updates only the slots written before the clk_d4 reset edge, and a
+  tracking write-back due at that edge is still written.
 - A register access is neither performed nor acknowledged while the sample
   domains are in reset. One that is pending at R is then performed from the
   start.

@@ -87,13 +87,13 @@ reason = "four-phase register handshake; each level crosses on a two-flop synchr
 scheme = "reset"
 from = ["rst_fs_n"]
 to = ["u_clock_reset.u_sync_fs_reset.stage1_q"]
-reason = "asynchronous assertion, release through a two-flop synchronizer on clk_fs"
+reason = "synchronized by two flops on clk_fs and used as a synchronous reset, so clk_fs must run while the pin is low"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_reg_n"]
 to = ["u_clock_reset.u_sync_reg_reset.stage1_q"]
-reason = "asynchronous assertion, release through a two-flop synchronizer on clk_reg"
+reason = "synchronized by two flops on clk_reg and used as a synchronous reset, so clk_reg must run while the pin is low"
 
 [[crossing]]
 scheme = "qualified"

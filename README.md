@@ -129,6 +129,20 @@ the new period (-11.8 ps over 8 endpoints in the post-filters and one lag
 group), and the first build, run H1, met setup at 1228.8 MHz with
 25.2 ps, so no SLVT, useful skew or RTL change was needed for the grade.
 
+Since release 2.0 the documents have changed in text only. The
+specification now gives the power-up hold as it is (a start inside a reset
+sequence can shorten or skip the first 4-cycle hold), and when a snapshot is
+added to a tracking total and a write of N takes effect. The interface
+states what the ports show in the hold's last cycle, for a second fall of
+`rst_fs_n` or one just before R, at the register port's acknowledge and
+resets, while `tune_state` changes fast, for loads that restart or meet a
+reload, for the sums and `sat` bits, and for a sample reset against
+updates in flight. The integration notes add the first two `dfe_clk`
+edges after power-up and the clock-gate condition that a chip-level
+shift timing run must free. The RTL, constraints and flow are those of
+0f9b1f3; the sign-off configurations differ from it only in the reason
+given for the two reset crossings, which changes no check.
+
 Run G16 (commit ec749f0) built the same database, with every figure equal,
 and signed it off at 1105.92 MHz only (release run R3): at 1228.8 MHz the
 main bench's limits run failed. It stopped judging tracking steps across
